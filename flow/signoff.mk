@@ -1,6 +1,8 @@
 # Sign-off of every level
 
 SIGNOFF_CORES ?= 4
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff $(addprefix signoff/,$(LEVELS)) own_checks check/takahe_lpm
 
@@ -15,13 +17,13 @@ signoff:
 signoff/lpm_partition: lpm_partition/finish lpm_partition/views
 	@mkdir -p $(BUILD)/signoff/lpm_partition
 	@echo "sign-off of lpm_partition"
-	@signoff run -j $(SIGNOFF_CORES) signoff/lpm_partition.toml > $(BUILD)/signoff/lpm_partition.log 2>&1; \
+	@signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/lpm_partition.toml > $(BUILD)/signoff/lpm_partition.log 2>&1; \
 	  status=$$?; tail -1 $(BUILD)/signoff/lpm_partition.log | tee $(BUILD)/signoff/lpm_partition/verdict.txt; test $$status -eq 0
 
 signoff/takahe_lpm: takahe_lpm/finish signoff/lpm_partition
 	@mkdir -p $(BUILD)/signoff/takahe_lpm
 	@echo "sign-off of takahe_lpm"
-	@signoff run -j $(SIGNOFF_CORES) signoff/takahe_lpm.toml > $(BUILD)/signoff/takahe_lpm.log 2>&1; \
+	@signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/takahe_lpm.toml > $(BUILD)/signoff/takahe_lpm.log 2>&1; \
 	  status=$$?; tail -1 $(BUILD)/signoff/takahe_lpm.log | tee $(BUILD)/signoff/takahe_lpm/verdict.txt; test $$status -eq 0
 
 # Own checks on the final layouts
