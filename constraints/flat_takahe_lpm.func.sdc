@@ -89,3 +89,33 @@ set resets [get_ports {core_rst_n half_rst_n update_rst_n}]
 set_input_delay 0 -clock core_clk $resets
 set_max_delay 444 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+
+# Scan inputs of the partitions
+# The top's constraints disable the checks from a partition's clock pin to its scan inputs in
+# this mode, because a scan input captures nothing while scan_en is held at 0. Flat, those
+# checks are the scan-input checks of the flop that each partition scan input reaches through
+# its buffers, so those are disabled here; the flat timing script confirms that each such flop
+# has its scan enable held at 0 by the case analysis above. The shift mode times them.
+set ::flat_scan_input_flops {}
+foreach net [get_nets u_part*/scan_in*] {
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach wire $front {
+      foreach load [get_pins -of_objects $wire -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[get_property $cell is_buffer]} {
+          lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        } elseif {[get_property $cell is_sequential] && [get_property $load name] eq "SI"} {
+          lappend ::flat_scan_input_flops $cell
+        } else {
+          error "flat constraints: partition scan input [get_full_name $net] reaches [get_full_name $load]"
+        }
+      }
+    }
+    set front $next
+  }
+}
+foreach flop $::flat_scan_input_flops {
+  set_disable_timing -from CLK -to SI $flop
+}

@@ -106,6 +106,29 @@ dict for {warning names} $warnings {
 item constraints [expr {[llength $findings] == 0}] \
   "check_setup findings: [expr {$findings eq {} ? "none" : $findings}], unloaded inputs left out: $unloaded_inputs"
 
+# Check the disabled scan-input checks
+# The functional constraints disable the scan-input check of the flop that each partition scan
+# input reaches. That holds only where the case analysis holds the flop's scan enable at 0, so
+# each such flop must show its SE pin held at 0 among the disabled edges.
+set scan_input_flops [expr {[info exists ::flat_scan_input_flops] ? $::flat_scan_input_flops : {}}]
+set scan_input_nets [llength [get_nets -quiet u_part*/scan_in*]]
+with_output_to_variable disabled_text {report_disabled_edges}
+set held_enables {}
+foreach line [split $disabled_text "\n"] {
+  if {[regexp {^\S+ (\S+)/SE constant .*\mSE=0$} $line -> flop]} {
+    dict set held_enables $flop {}
+  }
+}
+set free_enables [lmap flop $scan_input_flops {expr {[dict exists $held_enables [get_full_name $flop]] ? [continue] : [get_full_name $flop]}}]
+set flop_names [lsort -unique [lmap flop $scan_input_flops {get_full_name $flop}]]
+if {$mode eq "func"} {
+  item scan_input_checks [expr {[llength $scan_input_flops] == $scan_input_nets && [llength $flop_names] == $scan_input_nets && [llength $free_enables] == 0}] \
+    "[llength $flop_names] flops with the scan-input check disabled for $scan_input_nets partition scan inputs, scan enable not held at 0: [llength $free_enables] [lrange $free_enables 0 4]"
+} else {
+  item scan_input_checks [expr {[llength $scan_input_flops] == 0}] \
+    "[llength $scan_input_flops] scan-input checks disabled in this mode, none expected"
+}
+
 # Check the exceptions between clocks
 # Every crossing must be timed, so no clock group and no setup false path between clocks may
 # stand.
