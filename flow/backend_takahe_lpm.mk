@@ -34,6 +34,19 @@ $(BUILD)/takahe_lpm/cts.odb: $(BUILD)/%/cts.odb: $(BUILD)/%/cts.inputs
 	@grep "^clock tree: divider" $(@D)/cts.log
 	@cat $(@D)/cts.summary
 
+# Hold ECO on the routed database
+# The buffers and their reasons are in the level's back-end settings; finish starts from here.
+.PHONY: takahe_lpm/eco
+takahe_lpm/eco: $(BUILD)/takahe_lpm/eco.odb
+$(BUILD)/takahe_lpm/eco.inputs: $(BUILD)/%/eco.inputs: $(BUILD)/%/route.odb flow/eco.tcl $(BACKEND_COMMON) $(PARTITION_VIEW_FILES) FORCE
+	$(stamp)
+$(BUILD)/takahe_lpm/eco.odb: $(BUILD)/%/eco.odb: $(BUILD)/%/eco.inputs
+	@echo "hold ECO of $*"
+	@$(level_environment) $(call layout,flow/eco.tcl) > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; false)
+	@grep "^eco: " $(@D)/eco.log
+	@cat $(@D)/eco.summary
+$(BUILD)/takahe_lpm/finish.inputs: $(BUILD)/takahe_lpm/eco.odb
+
 # GDS with the partition's
 $(BUILD)/takahe_lpm/final.gds: $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/stream_gds_takahe_lpm.py $(BUILD)/lpm_partition/final.gds $(PARTITION_VIEWS)/lpm_partition.lef
 	@echo "GDS of $*"

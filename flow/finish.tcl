@@ -5,7 +5,8 @@ source flow/settings/$::env(DESIGN).tcl
 source flow/settings/$::env(DESIGN).backend.tcl
 source flow/stage_report.tcl
 set build $::env(BUILD_DIR)
-read_db $build/route.odb
+# A level with a hold ECO finishes from the ECO's checkpoint
+read_db $build/[expr {[info exists eco_hold_loads] ? "eco" : "route"}].odb
 
 # Read the constraints and wire values
 set ::clock_tree_built 1

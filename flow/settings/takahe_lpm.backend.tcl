@@ -41,6 +41,14 @@ set routing_adjustment 0.25
 set route_iterations 64
 set route_time_limit 5400
 
+# Hold ECO on the routed top
+# Flat timing of both levels read the functional-mode hold at the SS corner 0.1 ps short at
+# the scan input of the update reset synchronizer's first stage, from scan_in[35]. The port's
+# budget counts from the core clock's mean arrival over the whole die, which the partitions'
+# registers set, and that stage is clocked about 120 ps after the mean, so the top alone reads
+# 16.5 ps to spare there. One buffer before the pin gives the flat path its hold.
+set eco_hold_loads {u_clocks.u_update_sync.first$_DFF_P_/SI BUFx2_ASAP7_75t_R}
+
 # Finish
 # The spine and channels leave wide gaps in the rows, which single-site fillers alone would
 # fill with several million cells, so decap cells of each threshold take the gaps first.
