@@ -11,3 +11,4 @@ part-03,working tree after 578c06f,lpm_partition,finish,23.8,0.0,6.4,14,2,10156,
 part-04,working tree after 4835375,lpm_partition,finish,22.0,0.0,6.3,9,0,10168,,54,banks 1.008 um apart and ports buffered except the scan outputs; no router marker; cells not counted
 part-05,c2ebab2,lpm_partition,finish,12.9,0.0,7.2,21,0,10164,46283,54.4,scan outputs buffered too; whole sign-off fails only the scan run of the routed netlist; sign-off setup +17.6 ps and hold +2.0 ps
 lanes-01,bc61873,lpm_partition,place,-90.3,-417.2,-6.7,0.0998,not routed,9900,40023,53.1,first three-lane partition at 110.2 x 175.0 um; worst paths are the scan outputs behind the lockup latches (later given a functional false path) and a -30.7 ps bank bid path
+top-07,5965af3,takahe_lpm,finish,49.3,0.0,5.0,0,0,190330,67578,67,top-06 with the hold ECO stage: one buffer before the update reset synchronizer's scan input; flat timing met in both modes
