@@ -55,5 +55,8 @@ if empty:
     sys.exit(1)
 
 # Write the GDS
-layout.write(arguments.out)
+# The structures carry no timestamps, so that a rebuild writes the same file.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(arguments.out, save_options)
 print(f"wrote {arguments.out}")

@@ -73,5 +73,8 @@ if box.width() > float(size.group(1)) + 0.001 or box.height() > float(size.group
     sys.exit(1)
 
 # Write the GDS
-layout.write(arguments.out)
+# The structures carry no timestamps, so that a rebuild writes the same file.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(arguments.out, save_options)
 print(f"wrote {arguments.out}")
