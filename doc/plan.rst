@@ -995,12 +995,16 @@ over 702 comparisons through reset, scan shift and the reset after it. The
 four-state simulation checked 2,528 core cycles after reset with no unknown
 control output.
 
-The routed levels (runs part-05 and top-06, recorded in Flat timing and the
+The routed levels (runs part-05 and top-07, recorded in Flat timing and the
 clock figures of the routed levels) meet every insertion and skew budget of
 this specification at both corners. Core clock insertion is 512.4 ps flat
 at SS against 600, divided clock insertion 555.3 ps against 700, skew 21.7 ps
 within a partition, 42.8 ps across the block and 64.7 ps at crossing
-registers. Flat timing passes in shift mode. In functional mode it misses
-only on the paths from the partition chains' scan input ports to the scan
-input of each chain's first flop, which capture nothing while ``scan_en`` is
-0, and functional paths alone meet setup with +13.0 ps at SS.
+registers. Flat timing passes in both modes at both corners: in functional
+mode setup has +13.0 ps and hold +27.1 ps at SS, and +194.8 and +6.6 ps at
+FF. As at the top, the functional mode disables the scan-input checks of the
+flops that the partitions' scan inputs reach, which capture nothing while
+``scan_en`` is 0; the flat script confirms that the case analysis holds each
+of their scan enables at 0. A hold ECO on the routed top put one buffer before
+the scan input of the update reset synchronizer's first stage, which read
+0.1 ps short flat.
