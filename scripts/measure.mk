@@ -21,14 +21,20 @@ PARTITION_NETLIST ?= $(MEASURE)/lpm_partition.v
 PARTITION_SPEF ?= $(MEASURE)/lpm_partition.spef
 TOP_NETLIST ?= $(MEASURE)/takahe_lpm.v
 TOP_SPEF ?= $(MEASURE)/takahe_lpm.spef
+# The top reads the partition's views of the same stage: the placed abstract before routing,
+# the routed views after it.
+MEASURE_VIEWS := $(BUILD)/lpm_partition/$(if $(filter place cts,$(MEASURE_STAGE)),abstract,views)
+MEASURE_VIEW_FILES := $(MEASURE_VIEWS)/lpm_partition.lef $(MEASURE_CORNERS:%=$(MEASURE_VIEWS)/lpm_partition_%.lib)
 measure_inputs = PARTITION_NETLIST=$(PARTITION_NETLIST) PARTITION_SPEF=$(PARTITION_SPEF) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) \
-  PARTITION_LIB=$(BUILD)/lpm_partition/abstract/lpm_partition_ss.lib
+  PARTITION_LIB=$(MEASURE_VIEWS)/lpm_partition_ss.lib
 
+$(MEASURE)/takahe_lpm.v $(MEASURE)/takahe_lpm.spef: $(MEASURE_VIEWS)/lpm_partition.lef
 $(MEASURE)/%.v $(MEASURE)/%.spef: $(BUILD)/%/$(MEASURE_STAGE).odb scripts/level_parasitics.tcl
 	@mkdir -p $(MEASURE)
 	@echo "netlist and parasitics of $* at $(MEASURE_STAGE)"
-	@$(level_environment) DATABASE=$< PARASITICS=$(MEASURE_PARASITICS) NETLIST=$(MEASURE)/$*.v SPEF=$(MEASURE)/$*.spef \
+	@$(level_environment) PARTITION_LEF=$(MEASURE_VIEWS)/lpm_partition.lef PARTITION_LIB=$(MEASURE_VIEWS)/lpm_partition_ss.lib \
+	  DATABASE=$< PARASITICS=$(MEASURE_PARASITICS) NETLIST=$(MEASURE)/$*.v SPEF=$(MEASURE)/$*.spef \
 	  $(call layout,scripts/level_parasitics.tcl) > $(MEASURE)/$*.parasitics.log 2>&1 || (tail -20 $(MEASURE)/$*.parasitics.log; false)
 
 # One measuring session
@@ -50,7 +56,7 @@ flat_sdc.func := constraints/flat_takahe_lpm.func.sdc
 flat_sdc.shift := constraints/takahe_lpm.shift.sdc
 clock_sdc = $(if $(filter flat,$(1)),$(flat_sdc.$(2)),constraints/$(1).$(2).sdc)
 
-clock_report: $(PARTITION_NETLIST) $(PARTITION_SPEF) $(TOP_NETLIST) $(TOP_SPEF)
+clock_report: $(PARTITION_NETLIST) $(PARTITION_SPEF) $(TOP_NETLIST) $(TOP_SPEF) $(MEASURE_VIEW_FILES)
 	@status=0; \
 	$(foreach level,lpm_partition takahe_lpm flat,$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS), \
 	  $(call measure_run,scripts/clock_report.tcl,clock_report.$(level).$(mode).$(corner),LEVEL=$(level) MODE=$(mode) CORNER=$(corner) SDC=$(call clock_sdc,$(level),$(mode)))))) \
