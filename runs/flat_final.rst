@@ -1,10 +1,13 @@
 Flat timing and clock figures of the routed levels
 ==================================================
 
-``make -k measure MEASURE_STAGE=final`` was run at commit ``5965af3`` on the routed
+``make -k measure MEASURE_STAGE=final`` was run at commit ``f24cb00`` on the routed
 partition (run part-05) and the routed top with its hold ECO (run top-07), with the
 partition's netlist and extracted parasitics read for all eight instances, one corner a
-session. The RTL was that of ``5f90840``. Every item of the run passed.
+session. The RTL was that of ``5f90840``. Every item of the run passed. The run before it,
+at ``5965af3``, gave the same figures, but its clock report of the top alone read the
+placed partition's timing views in place of the routed ones; flat timing and the flat
+clock report read the partition's netlist and were not affected.
 
 Clock insertion and skew
 ------------------------
