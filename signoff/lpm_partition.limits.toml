@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 21,000 cells; the ceiling is twice that
+# The requirements estimate a partition at about 21,000 cells; the ceiling is twice that
 cells = 42000
 
 [limits]
@@ -34,3 +34,10 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.100]
+
+# Outline: a 1.6:1 rectangle at about 53% utilization (cells, taps and memories over the
+# core), which at the frozen RTL is 53% to 56%
+[[goal]]
+figure = "die_area_um2"
+min = 18750
+max = 19800
