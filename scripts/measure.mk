@@ -9,7 +9,7 @@ MEASURE_CLOCKS := $(if $(filter place,$(MEASURE_STAGE)),ideal,propagated)
 MEASURE_MODES := func shift
 MEASURE_CORNERS := ss ff
 
-.PHONY: measure flat_timing clock_report vt_share
+.PHONY: measure flat_timing clock_report vt_share inserted_cells $(addsuffix /inserted_cells,$(LEVELS))
 
 # Every measurement
 # Each target fails on its own misses, so make -k gives the figures of all three.
@@ -68,3 +68,14 @@ flat_timing: $(PARTITION_NETLIST) $(PARTITION_SPEF) $(TOP_NETLIST) $(TOP_SPEF)
 	$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS), \
 	  $(call measure_run,scripts/flat_timing.tcl,flat_timing.$(mode).$(corner),MODE=$(mode) CORNER=$(corner) CLOCKS=$(MEASURE_CLOCKS) FLAT_SDC=$(flat_sdc.$(mode)) TOP_SDC=constraints/takahe_lpm.$(mode).sdc))) \
 	exit $$status
+
+# Cells inserted by layout, by class
+# The final checkpoint's report carries no stage in its name, and the others carry theirs.
+inserted_report = $(BUILD)/measure/$(1)$(if $(filter-out final,$(MEASURE_STAGE)),_$(MEASURE_STAGE))_inserted_cells
+inserted_cells: $(addsuffix /inserted_cells,$(LEVELS))
+$(addsuffix /inserted_cells,$(LEVELS)): %/inserted_cells: $(BUILD)/%/$(MEASURE_STAGE).odb $(BUILD)/%/synth.v scripts/inserted_cells.tcl
+	@mkdir -p $(BUILD)/measure
+	@echo "inserted cells of $* at $(MEASURE_STAGE)"
+	@DESIGN=$* STAGE=$(MEASURE_STAGE) DATABASE=$< NETLIST=$(BUILD)/$*/synth.v REPORT=$(call inserted_report,$*).rpt \
+	  $(call layout,scripts/inserted_cells.tcl) > $(call inserted_report,$*).log 2>&1 || (tail -20 $(call inserted_report,$*).log; false)
+	@tail -1 $(call inserted_report,$*).rpt
