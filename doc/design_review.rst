@@ -12,7 +12,7 @@ Takahe-LPM specification or the Takahe-LPM interface.
 
 The last column names the unit testbench (under ``tests/unit``), the model
 test (under ``model``), the top-level bench run (``test=NAME``), the cycle
-model report or the project's own script that covers each row. The 25 model
+model report or the project's own script that covers each row. The 27 model
 tests, all twelve bench runs and every unit testbench pass, and the cycle
 model report meets its limits. Entries marked planned are not built yet.
 
@@ -32,11 +32,14 @@ model report meets its limits. Entries marked planned are not built yet.
        90%.
      - serious
      - 8 x lanes slots, each able to hold a lookup in any state, with at
-       most 3 x lanes ring credits outstanding to the west stage. The cycle
-       model sized both.
-     - Cycle model report (slots and ring credit window against acceptance
-       at 3, 4 and 5 lanes), the stage unit bench (saturated rate) and
-       ``test=workload`` (``FIGURE accept_pct``)
+       most 3 x lanes ring credits outstanding to the west stage. Both
+       sizes were set with an earlier version of the cycle model. The
+       current model, which follows the RTL, gives 81.9% on the bench
+       workload at these sizes and more with more slots (Takahe-LPM
+       specification, section Stage slots and credits).
+     - Cycle model report (stage slots against acceptance at 3, 4 and 5
+       lanes, and the ring credit window at 3 lanes), the stage unit bench
+       (saturated rate) and ``test=workload`` (``FIGURE accept_pct``)
    * - R2
      - An epoch bit taken from the root entry never lets a fence complete
        while other blocks keep old lookups flowing. An epoch flipped by every
@@ -119,7 +122,7 @@ model report meets its limits. Entries marked planned are not built yet.
        their slots. The return is counted as five clocks, and the total is
        about 45.
      - ``test=latency`` (``FIGURE key_to_result_cycles``, 42), the cycle
-       model report (46) and the stage unit bench (four clocks through an
+       model report (42) and the stage unit bench (four clocks through an
        idle stage)
    * - R10
      - An outline of 84 x 134 um cannot reach 53% with 3,160 um\ :sup:`2` of
@@ -163,7 +166,9 @@ model report meets its limits. Entries marked planned are not built yet.
        queue. Credits count slots, freed slots go to the ring first, and an
        injection leaves ``RING_LANES`` slots unassigned.
      - ``test=saturate`` with a no-progress check per pipe, the cycle model
-       report (saturated runs at 3, 4 and 5 lanes with every queue full) and
+       report (saturated runs at 3, 4 and 5 lanes, with the key FIFO, bid
+       queue, crossbar input and top exit queue full and no watchdog trip)
+       and
        the stage unit bench, which accounts for every slot each clock
    * - R15
      - Four banks evaluate at most four lookups per clock and nothing
@@ -203,7 +208,7 @@ model report meets its limits. Entries marked planned are not built yet.
      - None. A bank gives one node per read, and combining reads would need
        a second evaluator per bank. The specification states the limit, and
        the bench key mix spreads over many /8 blocks.
-     - Cycle model report, keys under one /8 block (25.3% accepted)
+     - Cycle model report, keys under one /8 block (25.1% accepted)
    * - S1
      - No phase of the half or update clock crosses the top's boundary. A
        neighbour whose divider starts one core clock away captures AXI,

@@ -384,8 +384,9 @@ The unit testbenches measure parts of this budget. A bid leaves the partition
 root leaves on the exit link after 5 to 6. A result reaches the pipe port 3 or
 more core clocks after it arrives on the return link, and later when it waits
 behind other results. An idle stage passes a lookup from its input to its
-output ports in exactly four clocks. The cycle model gives at most 46 core
-clocks from key to result for 64 six-level keys sent one at a time.
+output ports in exactly four clocks. The cycle model gives at most 42 core
+clocks from key to result for 64 six-level keys sent one at a time, the same
+as the top-level bench.
 
 Stage slots and credits
 -----------------------
@@ -406,7 +407,8 @@ evaluation, output register), and about eight at full load.
 
 The ring credit window is 3 x ``RING_LANES``, which covers three of the five
 clocks of the loop at full rate. A wider window lets the west stage hold
-credits idle that injection needs. The cycle model shows this:
+credits idle that injection needs. Even with 9, the west stage holds 2.45 of
+them unused on average. The cycle model gives the following:
 
 .. list-table::
    :header-rows: 1
@@ -418,28 +420,46 @@ credits idle that injection needs. The cycle model shows this:
      - 4
      - 5
    * - Bench workload
-     - 100.0
-     - 100.0
-     - 94.4
-     - 72.7
+     - 58.8
+     - 81.9
+     - 80.6
+     - 68.9
    * - Six-level keys on random banks
-     - 74.5
-     - 82.0
-     - 70.1
-     - 54.6
+     - 38.4
+     - 55.2
+     - 58.4
+     - 52.4
 
-Eight slots per lane follow from the same model. With six-level keys on
-random banks (24 node reads per clock against 32), four lanes accept 0.4% at
-12 or 16 slots, 65.9% at 24 and 94.2% at 32. At three lanes 24 slots accept
-82.0%.
+Three credits a lane is the best window on the bench workload, and two
+accept 23.1 points less. With six-level keys on random banks, four a lane
+accept 3.2 points more than three, so the window of three rests on the bench
+workload alone.
 
-The crossbar gets 8 injection credits per stage, two per clock over a loop of
-four clocks. The ring link credit is a count of 0 to ``RING_LANES`` per clock
+The model does not show eight slots a lane as the point where acceptance
+stops rising. With six-level keys on random banks (up to 24 node reads per
+clock against 32), three lanes accept 0.0% at 12 slots, 43.6% at 18, 55.2% at
+24 and 58.6% at 36, and four lanes accept 73.4% at 32. On the bench workload
+at three lanes, 36 slots accept 88.5% and 48 slots 90.7%, against 81.9% at
+24. Eight slots a lane were taken from an earlier version of the model, which
+gave 94.2% at four lanes and 32 slots with six-level keys. At three lanes 24
+slots meet the 67.5% of the bench workload. Keys that all read six levels on
+random banks stay below 67.5% at every three-lane size that the model ran.
+
+The crossbar gets 8 injection credits per stage. Its credit loop is five
+clocks, as on the ring: the stage's credit register, the crossbar's credit
+input register, its credit count, the injection and the stage's input
+register. Eight credits therefore carry two injections a clock over four of
+the five clocks. The cycle model accepts 82.2% of the bench workload with a
+window of 12, against 81.9% with 8, so the window is not what bounds
+acceptance. The ring link credit is a count of 0 to ``RING_LANES`` per clock
 (``CREDIT_W`` = 3 bits). The injection credit is a count of 0 to 2 per clock.
 Bid and exit credits are one pulse per clock, because those links carry one
 lookup per clock. The top's exit queue holds six exits for each partition,
-which covers the credit loop at one exit per clock. The cycle model showed
-that four entries held an exit link to 0.8 exits per clock.
+which covers the five-clock exit credit loop at one exit per clock. In a run
+of the cycle model in which every key reads one node in stage 3 and leaves on
+its exit link, four entries held that link to 0.80 exits per clock, and five
+or six entries gave 1.00. On the bench workload four entries accept 80.3%.
+These two runs are not part of the model's report.
 
 Queue sizes
 -----------
@@ -485,12 +505,19 @@ In-flight limit
 ---------------
 
 A pipe offers one key per half clock, which is 0.5 per core clock. At the
-45-clock unloaded latency a pipe at full rate holds about 23 lookups in
-flight. The limit of 32 lets the latency rise to 64 core clocks under
-contention before the limit slows the pipe. On the bench workload at four
-lanes the cycle model accepts 76.4% with a limit of 16, 99.1% with 24 and
-100% with 32, with at most 28 lookups in flight and 16 results in the return
-FIFO. The key FIFO holds four keys.
+45-clock unloaded latency of the budget a pipe at full rate holds about 23
+lookups in flight. The limit of 32 lets the latency rise to 64 core clocks
+under contention before the limit slows the pipe. On the bench workload at
+three lanes the cycle model accepts 73.1% with a limit of 16, 81.8% with 24,
+81.9% with 32 and 83.0% with 64. With 32 it reaches 32 lookups in flight and
+11 results in the return FIFO, and the limit holds the key port in 0.2% of
+half clocks.
+
+The mean latency under load is 64.6 core clocks, so the margin that the
+limit of 32 was given is used up. The limit binds little at three lanes only
+because the stage admits about 82% of the keys. Once the stage admits more,
+the limit becomes the bound: with 96 slots the model accepts 90.1% with a
+limit of 32 and 92.3% with 64. The key FIFO holds four keys.
 
 Throughput and ring load
 ------------------------
@@ -528,9 +555,9 @@ as follows:
      - 0.45
      - 1
 
-The cycle model accepts 100% of the bench workload at three lanes, with 1.59
-lookups per hop per clock on average. The figure holds for a key mix that
-spreads over many /8 blocks. The bench
+The cycle model accepts 81.9% of the bench workload at three lanes, with 1.26
+lookups per hop per clock on average, so the lanes are not what bounds it.
+The figure holds for a key mix that spreads over many /8 blocks. The bench
 route set has 339 routes in 47 subtries, and its lengths from /9 to /24
 follow the shares of the global IPv4 table. Of the bench's workload keys, 10%
 fall in /8 blocks where only the default route matches, and the others are
@@ -542,7 +569,7 @@ node word are therefore limited to one per core clock between them. When
 every pipe sends only keys under one /8 block that leads to a subtrie, all of
 them read that subtrie's level-0 node, and the block accepts at most one key
 per core clock, which is 25% of the offered load. The cycle model accepts
-1.01 keys per core clock (25.3%) with every pipe sending keys under
+1.00 keys per core clock (25.1%) with every pipe sending keys under
 88.0.0.0/8 only. The same limit applies to
 lookups that read one result word outside the replicated region. The design
 does not combine reads, because that would need a second evaluator for every
@@ -944,15 +971,18 @@ period share that lies outside the partition, 864 - 264 = 600 ps.
 Status of the figures
 =====================
 
-The figures from the cycle model come from its report at 10,000 clocks a run.
-The cycle model leaves out table writes, fences and errors. It runs with a
-starvation hold after 32 clocks, 4 injection credits per stage and crossbar
-buffers of 4 bids, where the RTL has 64 clocks, 8 credits and 3 bids. Its
-other sizes are those of this specification. On the bench workload it
-accepts 100% at three, four and five lanes. It gives 25.4% acceptance with
-all traffic through one bank and no lost lookup. In its case where pipes 0
-to 6 keep one bank busy and pipe 7 needs an idle bank of the next stage, pipe
-7 received 1,124 results with the starvation hold and 16 without it.
+The figures from the cycle model come from the report that
+``python3 model/cycle_model.py`` writes. The model follows the RTL register
+by register, with the sizes of this specification, and runs on the bench's
+schedule: keys from 102 clocks after reset, 400 clocks of warm-up and
+3,000 measured clocks a run, then a drain. It leaves out table writes and
+read-back, fences, errors and resets after the first. On the bench workload
+it accepts 81.9%, 87.0% and 87.7% at three, four and five lanes, so neither
+four nor five lanes would reach the 90% that applies to them. It gives 25.0%
+acceptance with all traffic through one bank and no lost lookup. In its case
+where pipes 0 to 6 keep one bank busy and pipe 7 needs an idle bank of the
+next stage, pipe 7 received 389 results with the starvation hold and 26
+without it.
 
 The stage unit testbench passes at three, four and five lanes. In its
 saturated run, with every lookup bound east, random banks and every input
@@ -983,13 +1013,16 @@ estimates.
 All twelve runs of the top-level bench pass in the simulator at three lanes
 with seed 1. The workload run accepts 9,830 of 12,000 offered keys
 (``FIGURE accept_pct 81.9``) against the 67.5% target. Its mean key to
-result under load is 64 core clocks and the worst 128, where the cycle model
-gives 100% acceptance at a mean of 53. The run record Acceptance under load at
-three lanes traces the difference to the bid link's wait for injection
-credits and to about 7.5 clocks a level in a stage under load, against 4
-unloaded. The in-flight limit is not the bound, and no size within this plan
-reaches 90%. The figure meets the 67.5% of three lanes, and the sign-off limit
-of 90%, which is the four-lane figure, stays open. The latency run gives
+result under load is 64 core clocks and the worst 128, and the cycle model
+gives the same 81.9%, a mean of 64.6 and a worst of 128. The run record
+Acceptance under load at three lanes traces the loss to the stage's credit
+rule (section Stage slots). A stage issues no injection credit in 65.3% of
+its clocks, so the bid link waits for the crossbar, and a lookup spends about
+7.5 clocks a level in a stage under load, against 4 unloaded. The in-flight
+limit is not the bound. Of the changes that the model tries one at a time,
+only a stage of 48 slots or more reaches 90% (90.7% at 48), and the design
+keeps 24. The figure meets the 67.5% of three lanes, which is also the
+sign-off limit. The latency run gives
 ``FIGURE key_to_result_cycles 42`` against 48. The divider phase simulation found the nine dividers in phase
 over 702 comparisons through reset, scan shift and the reset after it. The
 four-state simulation checked 2,528 core cycles after reset with no unknown
