@@ -33,7 +33,7 @@ equivalence = CELL_LIBS="$(CELL_LIBS)" MEMORY_LIBS="$(MEMORY_LIBS)" THREADS=$(TH
 
 # Layout step
 # $(1) script; the level and folders come from the environment
-layout = $(PNR) -threads $(THREADS) -exit $(1)
+layout = LAYOUT_HOOKS=tools/layout_hooks.tcl $(PNR) -threads $(THREADS) -exit $(1)
 
 # Simulation
 simulate = $(SIM) sim
