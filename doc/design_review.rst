@@ -254,3 +254,122 @@ model report meets its limits. Entries marked planned are not built yet.
        arrived.
      - Top unit bench (a root read just as the flip lands holds the fence,
        and the fence waits for every partition) and ``test=change``
+
+Mutants left by the sign-off
+============================
+
+The mutant check of the last full sign-off left six mutants alive at each
+level. A mutant of the top sits in one instance, while a mutant of the
+partition sits in its module and so acts in all eight partitions at once. The
+testbench now catches five of the twelve. For each of the others the table
+gives the reason why no test at the ports shows it, and where the change
+cannot show at the ports under the rules of the Takahe-LPM interface, the
+argument for that. The last column is the verdict of the mutant check run
+with this testbench at both levels, which catches 28 of 30 drawn mutants and
+19 of 20 control mutants at the top (26 and 18 before), and 29 of 30 and 17
+of 20 at the partition (28 and 16 before).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 7 25 48 12
+
+   * - Level
+     - Mutant
+     - Change
+     - Test, or reason for none
+     - Verdict
+   * - top
+     - 4
+     - Key FIFO of partition 3 shows its read pointer to the half side on
+       every core clock, not only between half edges
+     - ``test=scan``, rotated traffic on the scan clock: pipe 3 is ready on a
+       clock where the other pipes are not
+     - caught
+   * - top
+     - 11
+     - Decoder of return link 5 corrects data bit 9 at syndrome 15 instead
+       of 14
+     - Not reachable from the ports. The update engine writes every result
+       word with its own check bits, and error injection inverts check bit 0
+       (syndrome 1) or check bits 0 and 1 (syndrome 3, parity even). Only a
+       word that changes inside the result bank gives syndrome 14 or 15.
+     - survived
+   * - top
+     - 12
+     - Root lookup of partition 2 keeps three free places in its exit queue
+       instead of two
+     - ``test=scan``, rotated traffic: pipe 2 stops taking keys a clock
+       before the other pipes
+     - caught
+   * - top
+     - 18
+     - Miss counter of pipe 7 never saturates
+     - Saturation needs 2\ :sup:`32` - 16 misses on pipe 7, at least
+       8.6 x 10\ :sup:`9` core clocks, far beyond any bench run.
+     - survived
+   * - top
+     - 98
+     - Stage 4 loads its exit register only while the exit queue has room
+     - No test found. The exits leave in the same order on the same clocks.
+       Only the release of a stage slot moves one clock later after the queue
+       of ring exits has been full, and no run, the rotated traffic on the
+       scan clock included, made that clock visible at a port.
+     - survived
+   * - top
+     - 106
+     - Return FIFO of partition 1 shows its write pointer to the half side
+       only on half edges
+     - ``test=latency``: a key sent alone reaches pipe 1 two core clocks
+       sooner than the same key on any other pipe
+     - caught
+   * - partition
+     - 2
+     - The divider loads its phase during a core reset in scan mode too
+     - Equivalent under the interface rules. After the first core reset in
+       functional mode every divider agrees with its phase reference, and
+       both toggle on every clock in either mode, so loading the reference
+       gives the value that counting gives. Only dividers that enter scan
+       mode straight from power-up, before any core reset, could differ.
+     - survived
+   * - partition
+     - 22
+     - A node parity error of bank 2 is not kept with a lookup that waits
+       for the exit
+     - ``test=errors``: a bank 2 node with bad parity at stage 0, read from
+       every pipe while the exit link of that stage is full, must end every
+       lookup with error status
+     - caught
+   * - partition
+     - 91
+     - Table read valid is set during the core reset
+     - ``test=reset_core`` and ``test=reset_together``: the table read-back
+       registers read 0 after a core reset
+     - caught
+   * - partition
+     - 94
+     - The return FIFO takes results while it is being cleared
+     - Equivalent for resets of the specified length. While the clear lasts,
+       both pointers and the copy for the half side are held at 0 and the
+       half side takes no result, so an entry written then is overwritten by
+       the first result after the clear before it can be read.
+     - survived
+   * - partition
+     - 102
+     - The drain flag for the half side is set during the core reset
+     - No test at the ports can tell. In functional mode the clear of the
+       half side covers the flag. In scan mode every key port opens one scan
+       clock later after a reset that ends on one phase of the dividers, and
+       the specification gives no exact opening time.
+     - survived
+   * - partition
+     - 108
+     - The exit queue forgets that its last exit was a root exit after a
+       clock without a send
+     - No test at the ports can tell. After a clock without credit the next
+       root exit goes ahead of a waiting ring exit instead of after it, so
+       two results swap places on the exit link. The order of results is
+       free, and every partition does the same. A root exit that held ring
+       exits off for good would fail ``test=scan``, in which the misses of
+       pipe 0 and the ring exits of the other pipes share exit link 0 and
+       every pipe must get a result within 1,500 scan clocks.
+     - survived

@@ -525,9 +525,14 @@ module takahe_lpm_tb;
   longint window_offers = 0;
   longint window_transfers = 0;
   int worst_latency = 0;
+  int last_latency = 0;
   longint latency_sum = 0;
   int results_total = 0;
   int either_results = 0;
+
+  // Pipes under rotated traffic
+  bit rotated_watch = 1'b0;
+  bit rotated_broken [PIPES];
 
   // Outputs after the last half edge
   logic [PIPES-1:0] ready_seen;
@@ -691,6 +696,7 @@ module takahe_lpm_tb;
     if (latency > worst_latency) begin
       worst_latency = latency;
     end
+    last_latency = latency;
     latency_sum += latency;
 
     // Note errors to count
@@ -774,6 +780,19 @@ module takahe_lpm_tb;
       end
     end
   end
+
+  // Compare every pipe with pipe 0
+  function automatic void compare_pipes();
+    for (int pipe = 1; pipe < PIPES; pipe++) begin
+      if (!rotated_broken[pipe] && ({key_ready[pipe], res_valid[pipe]} !== {key_ready[0], res_valid[0]}
+                                  || (res_valid[0] && res_status[pipe] !== res_status[0]))) begin
+        rotated_broken[pipe] = 1'b1;
+        miss($sformatf("pipe %0d ready %b result %b/%0d, pipe 0 ready %b result %b/%0d under rotated traffic",
+                       pipe, key_ready[pipe], res_valid[pipe], res_status[pipe], key_ready[0], res_valid[0],
+                       res_status[0]));
+      end
+    end
+  endfunction
 
   // Drive the pipe ports
   always @(negedge core_clk) begin
@@ -1408,21 +1427,77 @@ module takahe_lpm_tb;
     check_error_counters_zero();
   endtask
 
+  // Keys sent alone
+  // A key alone meets no other request, so every step of its path takes a
+  // fixed time, and its latency depends only on the number of nodes that it
+  // reads, not on its pipe or on the stages that hold its nodes.
+  int alone_latency [7];
+
+  task automatic send_alone(input int index, input int pipe);
+    int levels;
+    send_single(index, pipe);
+    levels = int'(walk(keys[index][111:80]).levels);
+    if (alone_latency[levels] < 0) begin
+      alone_latency[levels] = last_latency;
+    end else if (last_latency != alone_latency[levels]) begin
+      miss($sformatf("key %08h alone on pipe %0d reads %0d nodes in %0d core clocks, another took %0d",
+                     keys[index][111:80], pipe, levels, last_latency, alone_latency[levels]));
+    end
+  endtask
+
   // Unloaded latency
   task automatic run_latency();
     int first;
+    int bench_first;
+    int send_index [$];
+    int send_pipe [$];
+    bit depth_seen [6];
+    walk_t outcome;
+    for (int levels = 0; levels <= 6; levels++) begin
+      alone_latency[levels] = -1;
+    end
+    for (int levels = 0; levels < 6; levels++) begin
+      depth_seen[levels] = 1'b0;
+    end
     load_table(BENCH_UPDATES);
     first = read_keys(LATENCY_KEYS);
-    check_key_file(first, key_count - first, 1'b0);
-    for (int index = first; index < key_count; index++) begin
+    bench_first = read_keys(BENCH_KEYS);
+    check_key_file(first, bench_first - first, 1'b0);
+
+    // Take the six-level keys, each on one pipe
+    for (int index = first; index < bench_first; index++) begin
       if (walk(keys[index][111:80]).levels != 3'd6) begin
         miss($sformatf("latency key %08h does not read six levels", keys[index][111:80]));
       end
+      send_index.push_back(index);
+      send_pipe.push_back(index % PIPES);
     end
-    for (int index = first; index < key_count; index++) begin
-      send_single(index, index % PIPES);
+
+    // Add one workload key of each smaller depth on every pipe
+    for (int index = bench_first; index < key_count; index++) begin
+      outcome = walk(keys[index][111:80]);
+      if (outcome.status != STATUS_ERROR && outcome.levels < 3'd6 && !depth_seen[outcome.levels]) begin
+        depth_seen[outcome.levels] = 1'b1;
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+          send_index.push_back(index);
+          send_pipe.push_back(pipe);
+        end
+      end
     end
-    $display("bench: %0d six-level keys, worst key to result %0d core clocks", key_count - first, worst_latency);
+
+    // Send each key alone
+    foreach (send_index[position]) begin
+      send_alone(send_index[position], send_pipe[position]);
+    end
+    for (int levels = 0; levels <= 6; levels++) begin
+      if (alone_latency[levels] < 0) begin
+        miss($sformatf("no key sent alone reads %0d nodes", levels));
+      end
+    end
+    $display("bench: keys alone took %0d, %0d, %0d, %0d, %0d, %0d and %0d core clocks for 0 to 6 nodes",
+             alone_latency[0], alone_latency[1], alone_latency[2], alone_latency[3], alone_latency[4],
+             alone_latency[5], alone_latency[6]);
+    $display("bench: %0d keys sent alone, worst key to result %0d core clocks", send_index.size(), worst_latency);
     $display("FIGURE key_to_result_cycles %0d", worst_latency);
     if (worst_latency > 48) begin
       miss($sformatf("key to result of %0d core clocks is over 48", worst_latency));
@@ -1612,7 +1687,96 @@ module takahe_lpm_tb;
     wait_cycles(200);
     drain("errors after rewrite");
     check_error_counters_zero();
+    run_queued_node_errors(first);
   endtask
+
+  // Node parity errors that wait for the exit
+  // Two blocks lead to one-node subtries at stage 0, one in bank 0 and one
+  // with a parity error in bank 2. Keys of both blocks from every pipe bring
+  // that stage more exits than its exit link takes, so most errors wait in
+  // the stage before they leave.
+  task automatic run_queued_node_errors(input int file_first);
+    logic [95:0] list [$];
+    logic [10:0] result_index [2];
+    logic [95:0] good_node;
+    logic [95:0] bad_node;
+    bit block_used [256];
+    int blocks [2];
+    int found;
+    int first;
+
+    // Pick two blocks that no key of the file reads
+    for (int block = 0; block < 256; block++) begin
+      block_used[block] = 1'b0;
+    end
+    for (int index = file_first; index < key_count; index++) begin
+      block_used[keys[index][111:104]] = 1'b1;
+    end
+    found = 0;
+    for (int block = 255; block >= 0 && found < 2; block--) begin
+      if (!block_used[block]) begin
+        blocks[found] = block;
+        found++;
+      end
+    end
+    if (found < 2) begin
+      miss("no free blocks for the queued node errors");
+      return;
+    end
+
+    // Write the results, the nodes and the root entries
+    // The results go to free words of result banks 0 and 2, and the injected
+    // parity error to the first node write, the bank 2 node.
+    foreach (result_index[position]) begin
+      result_index[position] = 11'(2047);
+      while (result_written[2 * position][result_index[position]]) begin
+        result_index[position]--;
+      end
+    end
+    good_node = {CMD_NODE_WRITE, 3'd0, 2'd0, 8'(free_node_index(0, 0)), 16'b0,
+                 8'b0, 3'd0, result_index[0], 26'b0, 15'd1};
+    bad_node = {CMD_NODE_WRITE, 3'd0, 2'd2, 8'(free_node_index(0, 2)), 16'b0,
+                8'b0, 3'd2, result_index[1], 26'b0, 15'd1};
+    list = '{{CMD_RESULT_WRITE, 3'd0, result_index[0], 46'b0, $urandom},
+             {CMD_RESULT_WRITE, 3'd2, result_index[1], 46'b0, $urandom},
+             bad_node, good_node,
+             {CMD_ROOT_WRITE, 8'(blocks[0]), 53'b0, 16'b0, 8'(good_node[86:79]), 2'd0, 3'd0, 2'd2},
+             {CMD_ROOT_WRITE, 8'(blocks[1]), 53'b0, 16'b0, 8'(bad_node[86:79]), 2'd2, 3'd0, 2'd2}};
+    axi_write(REG_CONTROL, 32'h2, RESP_OKAY);
+    $display("bench: core clock %0d: blocks %0d and %0d at stage 0, bank 2 with bad parity", cycle,
+             blocks[0], blocks[1]);
+    foreach (list[position]) begin
+      update_queue.push_back(list[position]);
+      apply_word(list[position], list[position] == bad_node ? 4'b0010 : 4'b0000);
+    end
+    wait_engine_idle();
+
+    // Send keys of both blocks from every pipe
+    first = key_count;
+    for (int step = 0; step < 96; step++) begin
+      keys[key_count] = {8'(blocks[step % 2]), 24'($urandom), 80'b0};
+      key_count++;
+    end
+    clear_counters();
+    stream_all(first, key_count - first, 100);
+    wait_cycles(600);
+    drain("queued node errors");
+    expect_register(REG_ERR_NODE_PARITY, 32'(error_kind_seen[ERROR_NODE_PARITY]), "ERR_NODE_PARITY");
+    $display("bench: core clock %0d: %0d node parity errors from stage 0 bank 2", cycle,
+             error_kind_seen[ERROR_NODE_PARITY]);
+    if (error_kind_seen[ERROR_NODE_PARITY] == 0) begin
+      miss("no key met the node parity error at stage 0");
+    end
+  endtask
+
+  function automatic int free_node_index(input int stage, input int bank);
+    for (int index = 255; index >= 0; index--) begin
+      if (!node_written[stage][bank][index]) begin
+        return index;
+      end
+    end
+    return 0;
+  endfunction
 
   // Send a short list
   task automatic send_list(input logic [95:0] list [$], input string what);
@@ -1873,6 +2037,17 @@ module takahe_lpm_tb;
     expect_register(REG_FENCE_COUNT, 32'(fences_sent), "FENCE_COUNT");
   endtask
 
+  // Check that a core reset left no read-back word
+  // The core reset clears the update engine, and with it the table read-back,
+  // so the read data registers hold nothing until the next read.
+  task automatic check_read_back_cleared();
+    logic [15:0] registers [$];
+    registers = '{REG_TABLE_READ_STATUS, REG_TABLE_READ_DATA0, REG_TABLE_READ_DATA1};
+    foreach (registers[position]) begin
+      expect_register(registers[position], 32'd0, "table read-back after the core reset");
+    end
+  endtask
+
   // One reset alone
   task automatic run_reset_alone(input int kind);
     logic [31:0] status;
@@ -1894,6 +2069,9 @@ module takahe_lpm_tb;
       axi_read(REG_STATUS, status, RESP_OKAY);
       if (status[0] != epoch) begin
         miss($sformatf("STATUS %08h after the reset, epoch %0d expected", status, epoch));
+      end
+      if (core) begin
+        check_read_back_cleared();
       end
       check_root_copy(int'($urandom_range(255)), round);
     end
@@ -1932,6 +2110,7 @@ module takahe_lpm_tb;
         end
       endcase
       expect_register(REG_ID, ID_VALUE, "ID after the resets");
+      check_read_back_cleared();
     end
     wait_cycles(300);
     finish_reset_run();
@@ -1963,6 +2142,7 @@ module takahe_lpm_tb;
   bit scan_reset_on = 1'b0;
   int scan_reset_start = 0;
   int scan_cycle = 0;
+  int scan_progress [PIPES];
 
   // Count scan edges
   always @(posedge scan_clk) begin
@@ -1990,6 +2170,13 @@ module takahe_lpm_tb;
         if (res_valid[pipe]) begin
           take_result(pipe);
         end
+        if (res_valid[pipe] || outstanding[pipe] == 0) begin
+          scan_progress[pipe] = scan_cycle;
+        end else if (scan_cycle - scan_progress[pipe] > PROGRESS_CYCLES) begin
+          miss($sformatf("pipe %0d: no result for %0d scan clocks with %0d keys in flight",
+                         pipe, PROGRESS_CYCLES, outstanding[pipe]));
+          scan_progress[pipe] = scan_cycle;
+        end
         if (!key_valid[pipe] || key_taken[pipe]) begin
           key_taken[pipe] = 1'b0;
           index = next_key(pipe);
@@ -2006,6 +2193,9 @@ module takahe_lpm_tb;
       if (open_watch) begin
         note_opening(scan_cycle, "scan clocks");
       end
+      if (rotated_watch) begin
+        compare_pipes();
+      end
     end
   end
 
@@ -2021,6 +2211,97 @@ module takahe_lpm_tb;
     return value;
   endfunction
 
+  // Rotated traffic
+  // Each pipe gets the same traffic turned by its pipe number: misses at its
+  // root, and lookups of a one-node subtrie in its own stage whose result sits
+  // in its own result bank. All results of a pipe then leave through its own
+  // partition, no two pipes meet at the crossbar or the result table, and
+  // every partition sees the same load, so every pipe must show the same
+  // ready and result on every scan clock.
+  localparam int ROTATED_KEYS = 64;
+  localparam int ROTATED_RUN = 8;
+  localparam int ROTATED_BLOCK = 240;
+  int rotated_first = 0;
+
+  // Write the subtries, then make the keys in runs of misses and lookups
+  task automatic build_rotated();
+    logic [95:0] list [$];
+    logic [7:0] node_index;
+    logic [10:0] result_index;
+    logic [23:0] host;
+    int key_total;
+
+    // Write the results, the nodes and the root entries
+    list.delete();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      node_index = 8'(free_node_index(pipe, 0));
+      result_index = 11'(2047);
+      while (result_written[pipe][result_index]) begin
+        result_index--;
+      end
+      list.push_back({CMD_RESULT_WRITE, 3'(pipe), result_index, 46'b0, $urandom});
+      list.push_back({CMD_NODE_WRITE, 3'(pipe), 2'd0, node_index, 16'b0,
+                      8'b0, 3'(pipe), result_index, 26'b0, 15'd1});
+      list.push_back({CMD_ROOT_WRITE, 8'(ROTATED_BLOCK + 2 * pipe), 53'b0, 31'b0});
+      list.push_back({CMD_ROOT_WRITE, 8'(ROTATED_BLOCK + 2 * pipe + 1), 53'b0,
+                      16'b0, node_index, 2'd0, 3'(pipe), 2'd2});
+    end
+    send_list(list, "one-node subtries for rotated traffic");
+
+    // Give every pipe the same host bits
+    rotated_first = key_count;
+    key_total = ROTATED_KEYS * PIPES;
+    for (int key = 0; key < key_total; key++) begin
+      if (key % PIPES == 0) begin
+        host = 24'($urandom);
+      end
+      keys[rotated_first + key] = {8'(ROTATED_BLOCK + 2 * (key % PIPES) + (key / PIPES / ROTATED_RUN) % 2),
+                                   host, 80'b0};
+    end
+    key_count = rotated_first + key_total;
+  endtask
+
+  // Start the same key stream on every pipe
+  function automatic void start_rotated();
+    int key_total;
+    key_total = ROTATED_KEYS * PIPES;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      stream_keys[pipe].delete();
+      stream_next[pipe] = 0;
+      stream_once[pipe] = 1'b0;
+      offer_percent[pipe] = 100;
+      rotated_broken[pipe] = 1'b0;
+    end
+    for (int key = 0; key < key_total; key++) begin
+      stream_keys[key % PIPES].push_back(rotated_first + key);
+    end
+    rotated_watch = 1'b1;
+  endfunction
+
+  // Share exit link 0 between root exits and lookups
+  // Pipe 0 sends misses, which leave at its root, and every other pipe sends
+  // lookups that leave at stage 0. On the scan clock these bring exit link 0
+  // more exits than it can carry, and every pipe must still get results.
+  function automatic void share_exit_link();
+    int key_total;
+    key_total = ROTATED_KEYS * PIPES;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      stream_keys[pipe].delete();
+      stream_next[pipe] = 0;
+      stream_once[pipe] = 1'b0;
+      offer_percent[pipe] = 100;
+    end
+    for (int key = 0; key < key_total; key += PIPES) begin
+      if (keys[rotated_first + key][111:104] == 8'(ROTATED_BLOCK)) begin
+        stream_keys[0].push_back(rotated_first + key);
+      end else begin
+        for (int pipe = 1; pipe < PIPES; pipe++) begin
+          stream_keys[pipe].push_back(rotated_first + key);
+        end
+      end
+    end
+  endfunction
+
   // Run lookups on the scan clock
   task automatic run_scan_capture(input int first, input int count);
     int waited;
@@ -2033,33 +2314,57 @@ module takahe_lpm_tb;
     #20;
     scan_mode = 1'b1;
     #20;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      scan_progress[pipe] = scan_cycle;
+    end
     scan_capture = 1'b1;
     scan_clock_run = 1'b1;
 
     // Reset on the scan clock
-    @(negedge scan_clk);
-    core_rst_n = 1'b0;
-    half_rst_n = 1'b0;
-    update_rst_n = 1'b0;
-    scan_reset_on = 1'b1;
-    scan_reset_start = scan_cycle;
-    $display("bench: scan mode with shift off, reset for %0d scan clocks", RESET_CYCLES);
-    repeat (RESET_CYCLES) @(negedge scan_clk);
-    core_rst_n = 1'b1;
-    half_rst_n = 1'b1;
-    update_rst_n = 1'b1;
-    scan_reset_on = 1'b0;
-    discard_in_flight();
-    clear_counts();
-    epoch = 1'b0;
-    watch_opening(scan_cycle);
+    // The dividers run free in scan mode, so two resets whose lengths differ
+    // by one scan clock end on both phases of the half-clock count.
+    for (int round = 0; round < 2; round++) begin
+      do @(negedge scan_clk); while (scan_cycle % 2 != 0);
+      core_rst_n = 1'b0;
+      half_rst_n = 1'b0;
+      update_rst_n = 1'b0;
+      scan_reset_on = 1'b1;
+      scan_reset_start = scan_cycle;
+      $display("bench: scan mode with shift off, reset for %0d scan clocks", RESET_CYCLES + round);
+      repeat (RESET_CYCLES + round) @(negedge scan_clk);
+      core_rst_n = 1'b1;
+      half_rst_n = 1'b1;
+      update_rst_n = 1'b1;
+      scan_reset_on = 1'b0;
+      discard_in_flight();
+      clear_counts();
+      epoch = 1'b0;
+      watch_opening(scan_cycle);
+
+      // Wait for every pipe to open
+      waited = 0;
+      while (open_watch && waited < 2 * OPEN_CYCLES) begin
+        @(negedge scan_clk);
+        waited++;
+      end
+    end
+
+    // Send rotated traffic, a key on every scan clock
+    // Each exit link then carries as many exits as it can, so the exit and
+    // root queues fill.
+    start_rotated();
+    $display("bench: scan clock %0d: rotated traffic on every pipe", scan_cycle);
+    repeat (600) @(negedge scan_clk);
+    stop_sources();
+    repeat (100) @(negedge scan_clk);
+    rotated_watch = 1'b0;
+    share_exit_link();
+    $display("bench: scan clock %0d: misses of pipe 0 and lookups of the others on exit link 0", scan_cycle);
+    repeat (PROGRESS_CYCLES + 200) @(negedge scan_clk);
+    stop_sources();
+    repeat (100) @(negedge scan_clk);
 
     // Send keys on every pipe
-    waited = 0;
-    while (open_watch && waited < 2 * OPEN_CYCLES) begin
-      @(negedge scan_clk);
-      waited++;
-    end
     stream_all(first, count, 100);
     repeat (200) @(negedge scan_clk);
     stop_sources();
@@ -2123,6 +2428,7 @@ module takahe_lpm_tb;
     stream_all(first, key_count - first, 100);
     wait_cycles(500);
     drain("before scan");
+    build_rotated();
     run_scan_capture(first, key_count - first);
 
     // Hold every reset through the shift
