@@ -26,12 +26,12 @@ $(BUILD)/takahe_lpm/trunk.odb: $(BUILD)/%/trunk.odb: $(BUILD)/%/trunk.inputs
 	@cat $(@D)/trunk.summary
 
 # Clock tree
-$(BUILD)/takahe_lpm/cts.inputs: $(BUILD)/%/cts.inputs: $(BUILD)/%/trunk.odb flow/cts_takahe_lpm.tcl $(BACKEND_COMMON) FORCE
+$(BUILD)/takahe_lpm/cts.inputs: $(BUILD)/%/cts.inputs: $(BUILD)/%/trunk.odb flow/cts_takahe_lpm.tcl flow/scan_restitch.tcl tools/layout_hooks.tcl $(BACKEND_COMMON) FORCE
 	$(stamp)
 $(BUILD)/takahe_lpm/cts.odb: $(BUILD)/%/cts.odb: $(BUILD)/%/cts.inputs
 	@echo "clock tree of $*"
 	@$(level_environment) $(call layout,flow/cts_takahe_lpm.tcl) > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; false)
-	@grep "^clock tree: divider" $(@D)/cts.log
+	@grep "^clock tree: partition registers" $(@D)/cts.log
 	@cat $(@D)/cts.summary
 
 # Hold ECO on the routed database

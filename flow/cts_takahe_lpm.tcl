@@ -7,6 +7,10 @@ source flow/stage_report.tcl
 set build $::env(BUILD_DIR)
 read_db $build/trunk.odb
 
+# Set the crosstalk repair of this and later stages
+source $::env(LAYOUT_HOOKS)
+set_crosstalk_repair $crosstalk_repair
+
 # Read the constraints and wire values
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
@@ -161,7 +165,15 @@ proc view_insertion {corner kind slew} {
 # Measure the register arrivals at the slow corner
 # A partition's registers see its pin arrival plus its own insertion. The top's registers
 # count by their mean, as the port budgets do, and the dividers, clocked early on purpose,
-# count with neither group.
+# count with neither group. The half and update registers count apart, since each divider
+# has a tap of its own.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {[llength $pins] ? $sum / [llength $pins] : 0.0}
+}
 proc measure_arrivals {} {
   global block divider_names
   set_propagated_clock [all_clocks]
@@ -176,24 +188,17 @@ proc measure_arrivals {} {
     set partition_sum [expr {$partition_sum + [get_property $pin arrival_max_rise] + [view_insertion ss max $slew]}]
     incr partition_count
   }
-  set divided_sum 0
-  set divided_count 0
-  foreach pin [all_registers -clock {half_clk update_clk} -clock_pins] {
-    set divided_sum [expr {$divided_sum + [get_property $pin arrival_max_rise]}]
-    incr divided_count
-  }
   set divided_registers [lmap cell [all_registers -clock {half_clk update_clk}] {get_full_name $cell}]
-  set top_sum 0
-  set top_count 0
+  set top_pins {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set name [get_full_name $cell]
     if {$name in $divided_registers || [get_property $cell is_macro]} continue
     if {[string map {\\ {}} $name] in [lmap divider $divider_names {string map {\\ {}} $divider}]} continue
-    set top_sum [expr {$top_sum + [get_property $pin arrival_max_rise]}]
-    incr top_count
+    lappend top_pins $pin
   }
-  list [expr {$partition_sum / $partition_count}] [expr {$top_sum / $top_count}] [expr {$divided_sum / $divided_count}]
+  list [expr {$partition_sum / $partition_count}] [mean_arrival $top_pins] \
+    [mean_arrival [all_registers -clock half_clk -clock_pins]] [mean_arrival [all_registers -clock update_clk -clock_pins]]
 }
 
 # Delay the top's registers to the partitions' registers
@@ -206,14 +211,13 @@ set trunk_net [[lindex [lmap iterm [$spine_buffer getITerms] {expr {[$iterm isIn
 set chain_nets [list $trunk_net $spine_net]
 $spine_net setDoNotTouch 0
 set register_input [lindex [lmap iterm [$register_tap getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-set divider_input [lindex [lmap iterm [$divider_tap getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
 set step_delay 20.0
 set last_gap ""
 for {set round 0} {$round < 4} {incr round} {
-  lassign [measure_arrivals] partition_arrival top_arrival divided_arrival
+  lassign [measure_arrivals] partition_arrival top_arrival half_arrival update_arrival
   set gap [expr {$partition_arrival - $top_arrival}]
-  puts [format "clock tree: round %d, partition registers %.1f, top registers %.1f, divided registers %.1f, gap %.1f ps, %d balance buffers" \
-    $round $partition_arrival $top_arrival $divided_arrival $gap [llength $balance_cells]]
+  puts [format "clock tree: round %d, partition registers %.1f, top registers %.1f, half %.1f, update %.1f, gap %.1f ps, %d balance buffers" \
+    $round $partition_arrival $top_arrival $half_arrival $update_arrival $gap [llength $balance_cells]]
   if {$last_gap ne "" && $added > 0} {
     set step_delay [expr {max(5.0, ($last_gap - $gap) / $added)}]
   }
@@ -248,27 +252,97 @@ if {$gap < -$balance_tolerance} {
   puts [format "clock tree: the top's registers are %.1f ps later than the partitions' registers" [expr {-$gap}]]
 }
 
-# Tap the divider clock from the chain
-# The divided clocks take the point of the chain at which their registers meet the top's
-# core registers, since every crossing between them is a one-cycle path. The earliest point
-# is the input of the spine buffer, which stands beside the divider tap.
-set divided_gap [expr {$divided_arrival - $top_arrival}]
-set position [lsearch -exact $chain_nets [$divider_input getNet]]
-set position [expr {max(0, min([llength $chain_nets] - 1, $position - int(round($divided_gap / $step_delay))))}]
+# Tap each divider from the chain
+# The update divider's clock takes the point of the chain at which its registers meet the
+# top's core registers, since every crossing between them is a one-cycle path. The half
+# divider's takes the point at which its registers meet the partitions' half registers, since
+# the pipe ports' budgets count from the top's half registers and the partitions' half
+# registers capture them. The points are the
+# divider tap, which takes the spine buffer's input and is the earliest, and the outputs of
+# the spine buffer and of each balance buffer.
+set divider_input [lindex [lmap iterm [$divider_tap getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
 [$divider_input getInst] setDoNotTouch 0
-[lindex $chain_nets $position] setDoNotTouch 0
+[$divider_input getNet] setDoNotTouch 0
+$trunk_net setDoNotTouch 0
 $divider_input disconnect
-$divider_input connect [lindex $chain_nets $position]
+$divider_input connect $trunk_net
 [$divider_input getInst] setDoNotTouch 1
-lassign [measure_arrivals] partition_arrival top_arrival divided_arrival
-puts [format "clock tree: divider tap at chain point %d, partition registers %.1f, top registers %.1f, divided registers %.1f ps" \
-  $position $partition_arrival $top_arrival $divided_arrival]
+set divider_net [[lindex [lmap iterm [$divider_tap getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+set tap_nets [concat [list $divider_net] [lrange $chain_nets 1 end]]
+proc net_arrival {net} {
+  get_property [get_pins [get_full_name [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]]] arrival_max_rise
+}
+proc move_sink {iterm net} {
+  set inst [$iterm getInst]
+  $inst setDoNotTouch 0
+  [$iterm getNet] setDoNotTouch 0
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch 1
+}
+proc nearest_tap {target} {
+  global tap_nets
+  set best ""
+  foreach net $tap_nets {
+    set distance [expr {abs([net_arrival $net] - $target)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+foreach flop $divider_flops {
+  set clock [expr {[string match *u_half_div* [$flop getName]] ? "half" : "update"}]
+  set clock_input [$flop findITerm CLK]
+  set tried {}
+  for {set round 0} {$round < 4} {incr round} {
+    lassign [measure_arrivals] partition_arrival top_arrival half_arrival update_arrival
+    set target [expr {$clock eq "half" ? $partition_arrival + $partition_half_offset : $top_arrival}]
+    set registers [set ${clock}_arrival]
+    puts [format "clock tree: %s registers %.1f against %.1f, divider on %s" $clock $registers $target [[$clock_input getNet] getName]]
+    dict set tried [$clock_input getNet] [expr {abs($registers - $target)}]
+    set net [nearest_tap [expr {[net_arrival [$clock_input getNet]] + $target - $registers}]]
+    if {[dict exists $tried $net]} break
+    move_sink $clock_input $net
+  }
+  set best [lindex [lsort -real -stride 2 -index 1 $tried] 0]
+  if {$best ne [$clock_input getNet]} {
+    move_sink $clock_input $best
+  }
+}
+
+# Tap the scan side of each divided clock mux
+# In shift mode the mux passes the scan clock in place of the divider's output, so its
+# registers lose the divider's delay and arrive early. The scan input takes the point of the
+# chain at which the mux's registers meet the top's core registers in shift mode too, since
+# the shift constraints time every data port against their mean.
+lassign [measure_arrivals] partition_arrival top_arrival half_arrival update_arrival
+foreach inst [$block getInsts] {
+  if {![llength [lmap pattern $clock_mux_cells {expr {[string match $pattern [$inst getName]] ? 1 : [continue]}}]]} continue
+  set clock [expr {[string match *half* [$inst getName]] ? "half" : "update"}]
+  set scan [$inst findITerm B1]
+  set function_arrival [get_property [get_pins [$inst getName]/A1] arrival_max_rise]
+  set net [nearest_tap [expr {$function_arrival + $top_arrival - [set ${clock}_arrival]}]]
+  if {$net ne [$scan getNet]} {
+    move_sink $scan $net
+  }
+  puts [format "clock tree: %s scan input on %s, %.1f ps against the divider's %.1f ps, registers %.1f ps from the top's" \
+    [$inst getName] [$net getName] [net_arrival $net] $function_arrival [expr {[set ${clock}_arrival] - $top_arrival}]]
+}
+lassign [measure_arrivals] partition_arrival top_arrival half_arrival update_arrival
+puts [format "clock tree: partition registers %.1f, top registers %.1f, half registers %.1f, update registers %.1f ps" \
+  $partition_arrival $top_arrival $half_arrival $update_arrival]
 foreach net $chain_nets {
   $net setDoNotTouch 1
 }
 if {[llength $balance_cells]} {
   set_dont_touch [get_cells [lmap inst $balance_cells {$inst getName}]]
 }
+
+# Order the scan chains on the tree
+source flow/scan_restitch.tcl
 
 # Time against the built tree
 # The constraints are read again so that the port budgets count from the registers' mean
@@ -280,7 +354,11 @@ estimate_parasitics -global_routing
 report_stage cts_built $build
 report_cts -out_file $build/cts.rpt
 
-# Repair setup and hold
+# Repair slew, setup and hold
+# The lockup latches drive long scan wires from one domain's flops to the next. Buffered
+# here, ahead of timing repair, they take about 280 buffers, where setup repair alone took
+# 2,486 to mend the functional mode's checks at their scan inputs.
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

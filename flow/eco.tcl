@@ -1,8 +1,9 @@
 # Hold ECO on the routed database
 #
-# The level's back-end settings list load pins (eco_hold_loads) that get one delay buffer each,
-# with the reason for each pin. Only the new buffers are placed; every other cell keeps its
-# place, and only the nets whose pins changed are routed again.
+# Hold is repaired again on the extracted wires at the level's ECO margin (eco_hold_margin),
+# and the level's back-end settings may list load pins (eco_hold_loads) that get one delay
+# buffer each, with the reason for each pin. Only the new buffers are placed; every other
+# cell keeps its place, and only the nets whose pins changed are routed again.
 
 source flow/corners.tcl
 source flow/settings/$::env(DESIGN).tcl
@@ -18,7 +19,9 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-estimate_parasitics -global_routing
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage eco_before $build
 
 # Keep every placed cell where it is
@@ -31,10 +34,121 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Insert the buffers
+# Repair slew and hold on the extracted wires
+# A net whose slew met its limit on the global routes can miss it once routed. The earlier
+# stages repair only large hold misses, because the global routes price the clock early. The
+# level's settings name the hold margin and the delay cells that this repair may take.
 global_route -start_incremental
 set touched {}
 set added {}
+set resized 0
+proc master_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] [[$inst getMaster] getName]
+  }
+  return $names
+}
+
+# Take note of the cells that a repair adds or resizes, and of their nets
+# New cells are named after the repair that made them.
+proc note_changes {before prefix} {
+  global touched added resized
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      if {[dict get $before [$inst getName]] eq [[$inst getMaster] getName]} continue
+      incr resized
+    } else {
+      $inst rename $prefix[llength $added]
+      lappend added $inst
+      incr count
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+  return $count
+}
+# Split long resistive wires
+# Sign-off's extraction reads a long straight wire nearly as one resistance ahead of all its
+# capacitance, so its load's slew comes close to 2.2 times the net's resistance times its
+# capacitance, where this session's extraction reads a distributed wire. Each net from one
+# cell to one other whose 2.2 RC on its extracted wires is over eco_wire_slew gets a buffer
+# halfway along. A net of many loads is left to the slew repair below, since a buffer there
+# would take the same load.
+write_spef $build/eco_wires.spef
+set file [open $build/eco_wires.spef]
+set names [dict create]
+set long_nets {}
+set section ""
+while {[gets $file line] >= 0} {
+  if {[string match "\*NAME_MAP" $line]} {
+    set section map
+  } elseif {[regexp {^\*D_NET (\S+) (\S+)} $line -> index capacitance]} {
+    set section net
+    set net_name [expr {[dict exists $names $index] ? [dict get $names $index] : [string range $index 1 end]}]
+    set resistance 0.0
+  } elseif {$section eq "map" && [regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+    dict set names $index $name
+  } elseif {[string match "\*RES" $line]} {
+    set section res
+  } elseif {$section eq "res" && [regexp {^\d+ \S+ \S+ (\S+)$} $line -> ohms]} {
+    set resistance [expr {$resistance + $ohms}]
+  } elseif {[string match "\*END" $line]} {
+    if {$section eq "res" && 2.2 * $resistance * $capacitance > $eco_wire_slew} {
+      lappend long_nets $net_name
+    }
+    set section ""
+  }
+}
+close $file
+if {![dict size $names]} {
+  error "eco: no name map in $build/eco_wires.spef"
+}
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+}
+set before [master_names]
+set split 0
+foreach name $long_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {$driver eq "NULL" || [llength $loads] != 1 || [llength [$net getBTerms]] || [[$loads getMTerm] getName] eq "CLK"} continue
+  lassign [pin_centre $driver] driver_x driver_y
+  set xs [lmap iterm $loads {lindex [pin_centre $iterm] 0}]
+  set ys [lmap iterm $loads {lindex [pin_centre $iterm] 1}]
+  set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
+  set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
+  set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  if {[llength $driver_pin] != 1} {
+    error "eco: driver of [$net getName] not found"
+  }
+  insert_buffer -buffer_cell $eco_wire_buffer -net [get_nets -of_objects $driver_pin] -location [list $x $y] -buffer_name eco_wire -net_name eco_wire
+  incr split
+}
+set wire_buffers [note_changes $before eco_wire_repair]
+puts "eco: [llength $long_nets] nets over $eco_wire_slew ps of 2.2 RC, $wire_buffers of them from one cell to one other split"
+
+set before [master_names]
+repair_design -slew_margin $eco_slew_margin
+set slew_buffers [note_changes $before eco_slew_repair]
+set before [master_names]
+unset_dont_use $eco_hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $eco_hold_cells
+set hold_buffers [note_changes $before eco_hold_repair]
+puts "eco: $wire_buffers wire, $slew_buffers slew and $hold_buffers hold buffers on the extracted wires, $resized cells resized"
+
+# Insert the listed buffers
 foreach {pin_name cell} $eco_hold_loads {
   set pin [get_pins $pin_name]
   if {[llength $pin] != 1} {

@@ -6,10 +6,10 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff $(addprefix signoff/,$(LEVELS)) own_checks check/takahe_lpm
 
-# Every level to GDS, the sign-off command at each level, then the own checks
+# Every level to GDS, the sign-off command at each level, the own checks and the hand-off views
 # The top's sign-off reads the partition's report, so the partition goes first.
 signoff:
-	@$(MAKE) --no-print-directory -k signoff/takahe_lpm own_checks; \
+	@$(MAKE) --no-print-directory -k signoff/takahe_lpm own_checks handoff; \
 	  status=$$?; \
 	  for level in $(LEVELS); do tail -1 $(BUILD)/signoff/$$level/verdict.txt 2>/dev/null || echo "$$level: no verdict"; done; \
 	  test $$status -eq 0
@@ -30,9 +30,10 @@ signoff/takahe_lpm: takahe_lpm/finish signoff/lpm_partition
 own_checks: takahe_lpm/finish lpm_partition/finish
 	@$(MAKE) --no-print-directory -k measure MEASURE_STAGE=final scan_shift SCAN_STAGE=final simulations check check/takahe_lpm
 
-# Floorplan and scan targets of the placed top, on the routed partition's view
-check/takahe_lpm: $(BUILD)/takahe_lpm/place.odb
-	DESIGN=takahe_lpm BUILD_DIR=$(BUILD)/takahe_lpm SDC=constraints/takahe_lpm.func.sdc \
+# Floorplan and scan targets of the final top, on the routed partition's view
+# The top's chains are ordered on the clock tree, so they are checked as routed.
+check/takahe_lpm: $(BUILD)/takahe_lpm/final.odb
+	DATABASE=$< DESIGN=takahe_lpm BUILD_DIR=$(BUILD)/takahe_lpm SDC=constraints/takahe_lpm.func.sdc \
 	  PARTITION_LEF=$(BUILD)/lpm_partition/views/lpm_partition.lef \
 	  PARTITION_LIB=$(BUILD)/lpm_partition/views/lpm_partition_ss.lib \
 	  $(call layout,scripts/check_floorplan.tcl)

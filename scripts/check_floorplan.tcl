@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/settings/$::env(DESIGN).tcl
+source flow/settings/$::env(DESIGN).backend.tcl
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$::env(BUILD_DIR)/place.odb"}]
 read_db $database
 set block [ord::get_db_block]
@@ -186,18 +187,20 @@ item scan_flops [expr {[llength $plain] == 0 && [llength $divider_scan] == 0}] \
   "[llength $scan_flops] scan flops, plain flops outside dividers: [llength $plain], divider flops swapped: [llength $divider_scan]"
 
 # Trace a chain back from its scan output
-# The trace follows buffers, inverters and lockup latches, and each scan flop through its
-# scan input, until it reaches an input port. A partition's chain is taken up again at the
+# The trace follows buffers, inverters and lockup latches (at a chain's end, or between two
+# clock domains once the chains are ordered on the tree), and each scan flop through its scan
+# input, until it reaches an input port. A partition's chain is taken up again at the
 # partition's own scan input.
 proc trace_chain {name} {
   global block
   set flops {}
   set latches {}
   set partitions {}
+  set sequence {}
   set net [[$block findBTerm $name] getNet]
   while {1} {
     if {$net eq "NULL"} {
-      return [list open $flops $latches $partitions]
+      return [list open $flops $latches $partitions $sequence]
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -207,7 +210,7 @@ proc trace_chain {name} {
     }
     if {$driver eq ""} {
       set ports [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? [$bterm getName] : [continue]}}]
-      return [list [expr {[llength $ports] ? [lindex $ports 0] : "open"}] [lreverse $flops] $latches $partitions]
+      return [list [expr {[llength $ports] ? [lindex $ports 0] : "open"}] [lreverse $flops] $latches $partitions [lreverse $sequence]]
     }
     set inst [$driver getInst]
     set master [$inst getMaster]
@@ -217,19 +220,45 @@ proc trace_chain {name} {
       set net [[$inst findITerm "scan_in\[$index\]"] getNet]
     } elseif {[string match SDFH* $master_name]} {
       lappend flops $inst
+      lappend sequence $inst
       set net [[$inst findITerm SI] getNet]
-    } elseif {[string match DLL* $master_name] && [llength $flops] == 0} {
+    } elseif {[string match DLL* $master_name]} {
       lappend latches $inst
+      lappend sequence $inst
       set net [[$inst findITerm D] getNet]
     } elseif {[regexp {^(BUF|HB|INV)} $master_name]} {
       set net [[$inst findITerm A] getNet]
     } else {
-      return [list "[$inst getName] ($master_name)" [lreverse $flops] $latches $partitions]
+      return [list "[$inst getName] ($master_name)" [lreverse $flops] $latches $partitions [lreverse $sequence]]
     }
     if {[llength $flops] > [llength $::scan_flops]} {
-      return [list loop {} $latches $partitions]
+      return [list loop {} $latches $partitions {}]
     }
   }
+}
+
+# Find the clock domain of a register
+# The walk goes up the clock pin's net through buffers and inverters to the first other cell,
+# which is the root mux for the core clock and a divided clock's own mux for the others.
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+      return [$cell getName]
+    }
+    set net [[lindex [lmap iterm [$cell getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+  }
+  return none
 }
 
 # Check every chain
@@ -238,9 +267,11 @@ set lengths {}
 set chained {}
 set bad_ends {}
 set missing_latches {}
+set unlatched {}
+set domain_latches 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain]} continue
-  lassign [trace_chain [$bterm getName]] start chain_flops latches partitions
+  lassign [trace_chain [$bterm getName]] start chain_flops latches partitions sequence
   if {$start ne "scan_in\[$chain\]"} {
     lappend broken "$chain ($start)"
   }
@@ -263,6 +294,22 @@ foreach bterm [$block getBTerms] {
       lappend bad_ends "$name followed by [expr {$next eq "" ? "the chain end" : [$next getName]}]"
     }
   }
+  # A hop between clock domains must pass a lockup latch
+  set previous_domain ""
+  set latched 0
+  foreach inst $sequence {
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      set latched 1
+      incr domain_latches
+      continue
+    }
+    set domain [clock_domain $inst]
+    if {$previous_domain ne "" && $domain ne $previous_domain && !$latched} {
+      lappend unlatched "$chain ([$inst getName])"
+    }
+    set previous_domain $domain
+    set latched 0
+  }
   if {$scan_lockup_cell ne "" && [llength $partitions] == 0
       && ([llength $latches] != 1 || [[[lindex $latches 0] getMaster] getName] ne $scan_lockup_cell)} {
     lappend missing_latches $chain
@@ -283,6 +330,11 @@ if {[llength $stitched_lengths]} {
     "[llength $stitched_lengths] chains of this level hold $shortest to $longest flops, spread at most $scan_length_spread"
 } else {
   item chain_lengths 0 "no chain of this level holds a flop"
+}
+# A level whose chains are ordered on the clock tree passes between domains through latches
+if {[info exists scan_lockup_latch]} {
+  item chain_domains [expr {[llength $unlatched] == 0}] \
+    "hops between clock domains without a lockup latch: [expr {$unlatched eq {} ? "none" : [lrange $unlatched 0 9]}], lockup latches in chains: $domain_latches"
 }
 item chain_ends [expr {[llength $bad_ends] == 0}] \
   "divider flops in chains and synchronizer first stages not followed by their second stage: [expr {$bad_ends eq {} ? "none" : [lrange $bad_ends 0 9]}]"

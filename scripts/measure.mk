@@ -9,7 +9,7 @@ MEASURE_CLOCKS := $(if $(filter place,$(MEASURE_STAGE)),ideal,propagated)
 MEASURE_MODES := func shift
 MEASURE_CORNERS := ss ff
 
-.PHONY: measure flat_timing clock_report vt_share inserted_cells $(addsuffix /inserted_cells,$(LEVELS))
+.PHONY: measure flat_timing clock_report vt_share port_hold inserted_cells $(addsuffix /inserted_cells,$(LEVELS))
 
 # Every measurement
 # Each target fails on its own misses, so make -k gives the figures of all three.
@@ -67,6 +67,13 @@ flat_timing: $(PARTITION_NETLIST) $(PARTITION_SPEF) $(TOP_NETLIST) $(TOP_SPEF)
 	@status=0; \
 	$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS), \
 	  $(call measure_run,scripts/flat_timing.tcl,flat_timing.$(mode).$(corner),MODE=$(mode) CORNER=$(corner) CLOCKS=$(MEASURE_CLOCKS) FLAT_SDC=$(flat_sdc.$(mode)) TOP_SDC=constraints/takahe_lpm.$(mode).sdc))) \
+	exit $$status
+
+# Hold at the top's inputs by interface, for each mode and corner
+port_hold: $(TOP_NETLIST) $(TOP_SPEF) $(MEASURE_VIEW_FILES)
+	@status=0; \
+	$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS), \
+	  $(call measure_run,scripts/port_hold.tcl,port_hold.$(mode).$(corner),LEVEL=takahe_lpm MODE=$(mode) CORNER=$(corner) SDC=constraints/takahe_lpm.$(mode).sdc))) \
 	exit $$status
 
 # Cells inserted by layout, by class

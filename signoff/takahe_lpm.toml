@@ -44,7 +44,12 @@ lib = { slow = "$partition_views/lpm_partition_ss.lib", typical = "$partition_vi
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan, and the top's own chains are stitched by location after the first global placement"
+reason = "scan flops are swapped in after the floorplan, the top's own chains are stitched by location after the first global placement, and they are ordered again on the built clock tree"
+
+[[allow]]
+what = "latch"
+names = ["scan_domain_lockup_*"]
+reason = "where one of the top's chains passes from the core clock tree to a divided clock's tree, a lockup latch on the launching flop's clock, open while the clock is low, gives the hop half a scan period of hold"
 
 # Reset ports
 [[crossing]]

@@ -27,12 +27,32 @@ set memory_clock_buffer BUFx4f_ASAP7_75t_SL
 set balance_buffer BUFx4f_ASAP7_75t_SL
 set balance_tolerance 15.0
 
+# Half registers
+# A partition's half registers are clocked about 38 ps after its core registers at the slow
+# corner (205 to 208 ps from its clock pin against 158 to 178 ps, partition run part-05).
+set partition_half_offset 38.0
+
+# Scan chain order on the tree
+# A chain that passes between the core, half and update trees does so through this latch.
+set scan_lockup_latch DLLx1_ASAP7_75t_R
+
+# Crosstalk repair
+# The layout tool can buffer nets into and over the partitions to sharpen their edges
+# against crosstalk. No limit of the specification or the sign-off asks for it. At the top it
+# put 3,300 nets behind about 3,000 buffers on the global routes, and in two trials those on
+# the table write nets into the partitions left setup 58 to 85 ps short after routing, so it
+# is off from the clock tree on. Slew and load stay within the Liberty limits.
+set crosstalk_repair 0
+
 # Timing repair
-# Hold is repaired with 25 ps to spare, because the extracted clock leaves after detailed
-# routing gave the port inputs up to 17 ps less hold at the fast corner than the global routes.
+# Before routing, hold is repaired only where it fails by more than 20 ps, and the rest on the
+# extracted wires in the hold ECO. The global routes price the clock trunk about 21 ps early at
+# the fast corner against extraction, and the top's register leaves 11 to 15 ps early, so
+# paths from the partitions read up to 20 ps worse there than as built, and paths into them
+# better. Repaired at a margin of 25 ps on the global routes, the top held 8,699 hold buffers
+# (run top-07).
 set setup_margin 0
-set hold_margin 25
-set hold_buffer BUFx2_ASAP7_75t_R
+set hold_margin -20
 
 # Global routing
 set routing_adjustment 0.25
@@ -42,12 +62,25 @@ set route_iterations 64
 set route_time_limit 5400
 
 # Hold ECO on the routed top
-# Flat timing of both levels read the functional-mode hold at the SS corner 0.1 ps short at
-# the scan input of the update reset synchronizer's first stage, from scan_in[35]. The port's
-# budget counts from the core clock's mean arrival over the whole die, which the partitions'
-# registers set, and that stage is clocked about 120 ps after the mean, so the top alone reads
-# 16.5 ps to spare there. One buffer before the pin gives the flat path its hold.
-set eco_hold_loads {u_clocks.u_update_sync.first$_DFF_P_/SI BUFx2_ASAP7_75t_R}
+# Hold is repaired on the extracted wires with 5 ps to spare, because the sign-off extraction
+# read the final top's hold up to 2 ps worse than the layout's own (run top-07). The repair may
+# take the kit's hold delay cells, which the other steps leave out with every other cell of
+# the smallest sizes. With them the pipe key inputs of the partitions took 693 cells in a
+# trial, and 1,257 buffers without. The hold repair left the router no violation there. No
+# load pin needs a buffer of its own.
+set eco_hold_margin 5
+
+# Long wires and slew in the hold ECO
+# Sign-off read six nets of run top-09, 170 to 180 um straight wires with about 3.8 kilohm,
+# at up to 349 ps of slew at their loads against the limit of 320 ps, where the layout's own
+# extraction read 219 ps. Its readings come close to 2.2 times each net's resistance times its
+# capacitance (379 ps on the worst). Nets over 280 ps by that measure get a buffer halfway
+# along, and slew is then repaired with 5% of each limit in hand.
+set eco_wire_slew 280.0
+set eco_wire_buffer BUFx4f_ASAP7_75t_R
+set eco_slew_margin 5
+set eco_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set eco_hold_loads {}
 
 # Finish
 # The spine and channels leave wide gaps in the rows, which single-site fillers alone would

@@ -1,0 +1,253 @@
+# Scan chain order on the built clock tree
+#
+# Each of the level's own chains keeps its flops and its ports, and is ordered again on the
+# clock tree: flops of one clock domain run together, and within a domain each leaf buffer's
+# flops run together, so that a hop joins flops of nearly equal clock arrival. Where a chain
+# passes from one domain to the next, a lockup latch on the launching flop's clock gives the
+# hop half a scan period of hold.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc origin_of {net} {
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    return [centre_of [$driver getInst]]
+  }
+  set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Find each scan flop's domain and leaf
+# The walk starts at the register tree's root and at each divided clock mux, and goes
+# through the tree's buffers to the flops' clock pins.
+proc walk_tree {net domain} {
+  global flop_domain flop_leaf
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      dict set flop_domain $inst $domain
+      dict set flop_leaf $inst [$net getName]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      walk_tree [[output_of $inst] getNet] $domain
+    }
+  }
+}
+set flop_domain {}
+set flop_leaf {}
+walk_tree $register_net core
+foreach inst [$block getInsts] {
+  foreach pattern $clock_mux_cells {
+    if {[string match $pattern [$inst getName]]} {
+      walk_tree [[output_of $inst] getNet] [expr {[string match *half* [$inst getName]] ? "half" : "update"}]
+    }
+  }
+}
+puts "scan order: [dict size $flop_domain] scan flops on the tree"
+
+# Trace one chain back from its scan output
+# Buffers next to the ports stay. The chain's new last flop takes over the first pin back
+# from the scan output whose net serves the scan output alone, so that a buffer that also
+# drives functional loads keeps its driver. Buffers between two flops of the chain are
+# taken out.
+proc trace_own_chain {index} {
+  global block
+  set tail_pin [$block findBTerm "scan_out\[$index\]"]
+  set net [$tail_pin getNet]
+  set driver [driver_of $net]
+  set dedicated 1
+  while {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set sinks [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    set sinks [expr {$sinks + [llength [$net getBTerms]]}]
+    if {$sinks != 1} {
+      set dedicated 0
+    }
+    if {$dedicated} {
+      set tail_pin [[$driver getInst] findITerm A]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [driver_of $net]
+  }
+  if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+    return {}
+  }
+  set flops {}
+  set between {}
+  while {1} {
+    set flop [$driver getInst]
+    lappend flops $flop
+    set head_net [[$flop findITerm SI] getNet]
+    set net $head_net
+    set driver [driver_of $net]
+    set buffers {}
+    while {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      lappend buffers [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+      set driver [driver_of $net]
+    }
+    if {$driver eq "NULL"} {
+      if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_in\[$index\]"] < 0} {
+        error "scan order: chain $index starts at net [$net getName], not at scan_in\[$index\]"
+      }
+      return [list [lreverse $flops] $head_net $tail_pin $between]
+    }
+    if {![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+      error "scan order: chain $index passes [[$driver getInst] getName]"
+    }
+    lappend between {*}$buffers
+  }
+}
+
+# Order a list of items by nearest neighbour from a point
+proc nearest_order {items start} {
+  set ordered {}
+  lassign $start x y
+  while {[llength $items]} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lappend ordered $item
+    lassign $item x y
+  }
+  return $ordered
+}
+
+set latch_master [$db findMaster $scan_lockup_latch]
+set latches 0
+set removed 0
+set report [open $::env(BUILD_DIR)/scan_order.txt w]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index]} continue
+  set traced [trace_own_chain $index]
+  if {![llength $traced]} continue
+  lassign $traced flops head_net tail_pin between
+
+  # Take out the buffers between flops
+  foreach buffer $between {
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[output_of $buffer] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    incr removed
+  }
+
+  # Group the flops, a synchronizer's two stages as one item
+  set seconds {}
+  foreach flop $flops {
+    if {[regexp {^(.*_sync\.)first(.*)$} [$flop getName] -> prefix suffix]} {
+      lappend seconds [$block findInst ${prefix}q$suffix]
+    }
+  }
+  set groups {}
+  foreach flop $flops {
+    if {$flop in $seconds} continue
+    if {![dict exists $flop_domain $flop]} {
+      error "scan order: [$flop getName] is on no clock tree branch"
+    }
+    set members [list $flop]
+    if {[regexp {^(.*_sync\.)first(.*)$} [$flop getName] -> prefix suffix]} {
+      lappend members [$block findInst ${prefix}q$suffix]
+    }
+    dict lappend groups [list [dict get $flop_domain $flop] [dict get $flop_leaf $flop]] [list {*}[centre_of $flop] $members]
+  }
+
+  # Order the domains, then the leaves of each domain, then each leaf's flops
+  set point [origin_of $head_net]
+  set order {}
+  foreach domain {core half update} {
+    set leaves {}
+    dict for {key items} $groups {
+      if {[lindex $key 0] ne $domain} continue
+      set xs [lmap item $items {lindex $item 0}]
+      set ys [lmap item $items {lindex $item 1}]
+      lappend leaves [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $items]
+    }
+    foreach leaf [nearest_order $leaves $point] {
+      foreach item [nearest_order [lindex $leaf 2] $point] {
+        lappend order {*}[lindex $item 2]
+        set point [lrange $item 0 1]
+      }
+    }
+  }
+  if {[llength $order] != [llength $flops]} {
+    error "scan order: chain $index has [llength $flops] flops but [llength $order] were ordered"
+  }
+
+  # Connect the scan inputs in the new order
+  foreach flop $order {
+    [$flop findITerm SI] disconnect
+  }
+  set previous $head_net
+  set previous_flop ""
+  foreach flop $order {
+    if {$previous_flop ne "" && [dict get $flop_domain $previous_flop] ne [dict get $flop_domain $flop]} {
+      set latch [odb::dbInst_create $block $latch_master "scan_domain_lockup_${index}_$latches"]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+      set previous [odb::dbNet_create $block "scan_domain_lockup_${index}_${latches}_out"]
+      [$latch findITerm Q] connect $previous
+      $latch setLocation {*}[centre_of $previous_flop]
+      $latch setPlacementStatus PLACED
+      incr latches
+      puts "scan order: chain $index passes from [dict get $flop_domain $previous_flop] to [dict get $flop_domain $flop] through [$latch getName]"
+    }
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    set previous_flop $flop
+  }
+  if {[string match *_sync.first* [[lindex $order end] getName]]} {
+    error "scan order: chain $index ends on synchronizer stage [[lindex $order end] getName]"
+  }
+  $tail_pin disconnect
+  $tail_pin connect $previous
+  set leaf_changes 0
+  foreach flop [lrange $order 0 end-1] next [lrange $order 1 end] {
+    if {[dict get $flop_leaf $flop] ne [dict get $flop_leaf $next]} {
+      incr leaf_changes
+    }
+  }
+  puts "scan order: chain $index has [llength $order] flops, [expr {[llength $order] - 1 - $leaf_changes}] hops within a leaf and $leaf_changes between leaves"
+  puts $report "$index [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
+}
+close $report
+puts "scan order: $latches lockup latches between domains, $removed buffers taken out of the chains"
+global_connect
+detailed_placement
