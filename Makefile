@@ -7,9 +7,11 @@ LEVELS := lpm_partition takahe_lpm
 STAGES := synth floorplan scan pdn place
 RTL := rtl/lpm_pkg.sv $(sort $(filter-out rtl/lpm_pkg.sv,$(wildcard rtl/*.sv)))
 
-.PHONY: all ci early check pictures scan_shift clean FORCE $(LEVELS) $(addprefix early/,$(LEVELS)) $(foreach level,$(LEVELS),$(addprefix $(level)/,$(STAGES) abstract equivalence scan_shift))
+.PHONY: all ci early check pictures scan_shift handoff clean FORCE $(LEVELS) $(addprefix early/,$(LEVELS)) $(foreach level,$(LEVELS),$(addprefix $(level)/,$(STAGES) abstract equivalence scan_shift handoff))
 .DELETE_ON_ERROR:
-.SECONDARY:
+# No file is intermediate, so every checkpoint is kept. make would otherwise look through an
+# intermediate stamp to its FORCE prerequisite and run the stage behind it again.
+.NOTINTERMEDIATE:
 
 all: $(LEVELS)
 
@@ -22,6 +24,9 @@ include flow/backend_takahe_lpm.mk
 
 # Sign-off of every level
 include flow/signoff.mk
+
+# Hand-off views
+include flow/handoff.mk
 
 # Own simulations
 include tests/simulations.mk
@@ -193,8 +198,8 @@ ci_step = @echo "ci: $(1) started"; \
 ci/model:
 	$(call ci_step,model,python3 -m unittest discover -s model)
 
-# Sign-off of the design, the bench and its mutants at each level
-CI_CHECKS := lock,design,bench,mutants
+# Sign-off of the design, the bench, its coverage and its mutants at each level
+CI_CHECKS := lock,design,bench,coverage,mutants
 $(addprefix ci/bench_,$(LEVELS)): ci/bench_%:
 	$(call ci_step,bench_$*,signoff run -j $(SIGNOFF_CORES) signoff/$*.toml --only $(CI_CHECKS) --out $(BUILD)/signoff-ci/$*)
 

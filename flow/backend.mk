@@ -30,13 +30,16 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.inputs
 
 # Fill, final checks and layout files
 # The database and DEF are written by the layout step, and the GDS is merged from the DEF and
-# the cells' own GDS by KLayout.
+# the cells' own GDS by KLayout. The DEF follows the database in a rule of its own, because
+# make 4.4 remakes a grouped pattern target whose two files are both asked for in one run,
+# even when both are up to date.
 $(BUILD)/%/finish.inputs: $(BUILD)/%/route.odb flow/finish.tcl flow/stream_gds.py $(BACKEND_COMMON) FORCE
 	$(stamp)
-$(BUILD)/%/final.odb $(BUILD)/%/final.def &: $(BUILD)/%/finish.inputs
+$(BUILD)/%/final.odb: $(BUILD)/%/finish.inputs
 	@echo "finish of $*"
 	@$(level_environment) $(call layout,flow/finish.tcl) > $(@D)/finish.log 2>&1 || (tail -20 $(@D)/finish.log; false)
 	@cat $(@D)/final.summary
+$(LEVELS:%=$(BUILD)/%/final.def): $(BUILD)/%/final.def: $(BUILD)/%/final.odb ;
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/stream_gds.py
 	@echo "GDS of $*"
 	@$(PYTHON_EXE) flow/stream_gds.py --def $< --out $@ > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; false)
