@@ -36,7 +36,8 @@ config.read_lef_with_def = False
 
 # Take the cells and the partition from their own GDS
 # The partition's layout brings its own cells, and the memories have no GDS, so their LEF
-# views stand in.
+# views stand in. The partition's layout comes first, so that a cell that the top shares with
+# it is taken from it and stands once in the merged file.
 cell_layouts = []
 for vt in ("L", "R", "SL"):
     cell_layout = db.Layout()
@@ -47,7 +48,7 @@ partition_layout.read(arguments.partition_gds)
 if not partition_layout.has_cell("lpm_partition"):
     print(f"{arguments.partition_gds} holds no cell lpm_partition")
     sys.exit(1)
-config.macro_layouts = cell_layouts + [partition_layout]
+config.macro_layouts = [partition_layout] + cell_layouts
 
 # Read the DEF
 layout = db.Layout()
