@@ -72,13 +72,15 @@ proc note_changes {before prefix} {
   }
   return $count
 }
-# Split long resistive wires
+
+# Widen long resistive wires
 # Sign-off's extraction reads a long straight wire nearly as one resistance ahead of all its
 # capacitance, so its load's slew comes close to 2.2 times the net's resistance times its
 # capacitance, where this session's extraction reads a distributed wire. Each net from one
-# cell to one other whose 2.2 RC on its extracted wires is over eco_wire_slew gets a buffer
-# halfway along. A net of many loads is left to the slew repair below, since a buffer there
-# would take the same load.
+# cell to one other whose 2.2 RC on its extracted wires is over eco_wire_slew is routed again
+# at eco_wire_scale times the width and spacing. Such wires run beside the result banks, where
+# no row is left for a buffer halfway along. A net of many loads is left to the slew repair
+# below.
 write_spef $build/eco_wires.spef
 set file [open $build/eco_wires.spef]
 set names [dict create]
@@ -108,35 +110,21 @@ close $file
 if {![dict size $names]} {
   error "eco: no name map in $build/eco_wires.spef"
 }
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-}
-set before [master_names]
-set split 0
+create_ndr -name eco_long_wire -width "$min_routing_layer:$max_routing_layer *$eco_wire_scale" -spacing "$min_routing_layer:$max_routing_layer *$eco_wire_scale"
+set widened {}
 foreach name $long_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     set net [$block findNet [string map {\\ {}} $name]]
   }
   if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
-  set driver [$net getFirstOutput]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {$driver eq "NULL" || [llength $loads] != 1 || [llength [$net getBTerms]] || [[$loads getMTerm] getName] eq "CLK"} continue
-  lassign [pin_centre $driver] driver_x driver_y
-  set xs [lmap iterm $loads {lindex [pin_centre $iterm] 0}]
-  set ys [lmap iterm $loads {lindex [pin_centre $iterm] 1}]
-  set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
-  set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
-  set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-  if {[llength $driver_pin] != 1} {
-    error "eco: driver of [$net getName] not found"
-  }
-  insert_buffer -buffer_cell $eco_wire_buffer -net [get_nets -of_objects $driver_pin] -location [list $x $y] -buffer_name eco_wire -net_name eco_wire
-  incr split
+  if {[$net getFirstOutput] eq "NULL" || [llength $loads] != 1 || [llength [$net getBTerms]] || [[$loads getMTerm] getName] eq "CLK"} continue
+  assign_ndr -ndr eco_long_wire -net [$net getName]
+  lappend touched $net
+  lappend widened [$net getName]
 }
-set wire_buffers [note_changes $before eco_wire_repair]
-puts "eco: [llength $long_nets] nets over $eco_wire_slew ps of 2.2 RC, $wire_buffers of them from one cell to one other split"
+puts "eco: [llength $long_nets] nets over $eco_wire_slew ps of 2.2 RC, [llength $widened] of them from one cell to one other widened: [lrange $widened 0 9]"
 
 set before [master_names]
 repair_design -slew_margin $eco_slew_margin
@@ -146,7 +134,7 @@ unset_dont_use $eco_hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $eco_hold_cells
 set hold_buffers [note_changes $before eco_hold_repair]
-puts "eco: $wire_buffers wire, $slew_buffers slew and $hold_buffers hold buffers on the extracted wires, $resized cells resized"
+puts "eco: $slew_buffers slew and $hold_buffers hold buffers on the extracted wires, $resized cells resized"
 
 # Insert the listed buffers
 foreach {pin_name cell} $eco_hold_loads {

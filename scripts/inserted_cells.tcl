@@ -44,7 +44,6 @@ set classes {
   hold_repair     {^hold[0-9]+$}                       repeater
   eco             {^eco_hold(_repair)?[0-9]+$}         repeater
   eco_slew        {^eco_slew_repair[0-9]+$}            repeater
-  eco_wire        {^eco_wire_repair[0-9]+$}            repeater
   rebuffer        {^rebuffer[0-9]+$}                   repeater
   setup_logic     {^remap[0-9]+$}                      logic
   design_slew     {^load_slew[0-9]+$}                  repeater
@@ -252,7 +251,6 @@ set titles {
   hold_repair "hold repair buffers" eco "ECO hold buffers" placer "global placement buffers"
   setup_rebuffer "setup repair buffers" setup_logic "setup repair, rebuilt logic"
   design_slew "design repair, slew" eco_slew "design repair on the extracted wires, slew"
-  eco_wire "buffers halfway along long wires, on the extracted wires"
   design_cap "design repair, capacitance"
   design_length "design repair, long wire" design_wire "design repair, along one wire"
   design_fanout "design repair, fanout" port_input "port buffers, inputs"

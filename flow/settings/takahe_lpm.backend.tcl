@@ -71,13 +71,15 @@ set route_time_limit 5400
 set eco_hold_margin 5
 
 # Long wires and slew in the hold ECO
-# Sign-off read six nets of run top-09, 170 to 180 um straight wires with about 3.8 kilohm,
-# at up to 349 ps of slew at their loads against the limit of 320 ps, where the layout's own
-# extraction read 219 ps. Its readings come close to 2.2 times each net's resistance times its
-# capacitance (379 ps on the worst). Nets over 280 ps by that measure get a buffer halfway
-# along, and slew is then repaired with 5% of each limit in hand.
+# Sign-off read six nets of run top-09, 170 to 180 um straight wires of about 3.8 kilohm
+# beside the result banks, at up to 349 ps of slew at their loads against the limit of
+# 320 ps, where the layout's own extraction read 219 ps. Its readings come close to 2.2 times
+# each net's resistance times its capacitance (379 ps on the worst). A buffer halfway along
+# could not stand there, since no row is left beside the banks (run top-10 moved them to the
+# wires' ends and read up to 413 ps). Nets over 280 ps by that measure are routed again at
+# twice the width and spacing, and slew is then repaired with 5% of each limit in hand.
 set eco_wire_slew 280.0
-set eco_wire_buffer BUFx4f_ASAP7_75t_R
+set eco_wire_scale 2
 set eco_slew_margin 5
 set eco_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set eco_hold_loads {}
