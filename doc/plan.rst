@@ -1028,16 +1028,16 @@ over 702 comparisons through reset, scan shift and the reset after it. The
 four-state simulation checked 2,528 core cycles after reset with no unknown
 control output.
 
-The routed levels (runs part-05 and top-07, recorded in Flat timing and the
-clock figures of the routed levels) meet every insertion and skew budget of
-this specification at both corners. Core clock insertion is 512.4 ps flat
-at SS against 600, divided clock insertion 555.3 ps against 700, skew 21.7 ps
-within a partition, 42.8 ps across the block and 64.7 ps at crossing
+The routed levels of release 1.0 (runs part-06 and top-11, measured by
+``make measure`` in the release run) meet every insertion and skew budget of
+this specification at both corners. Core clock insertion is 515.4 ps flat
+at SS against 600, divided clock insertion 564.8 ps against 700, skew 21.7 ps
+within a partition, 47.8 ps across the block and 60.2 ps at crossing
 registers. Flat timing passes in both modes at both corners: in functional
-mode setup has +13.0 ps and hold +27.1 ps at SS, and +194.8 and +6.6 ps at
-FF. As at the top, the functional mode disables the scan-input checks of the
-flops that the partitions' scan inputs reach, which capture nothing while
-``scan_en`` is 0; the flat script confirms that the case analysis holds each
-of their scan enables at 0. A hold ECO on the routed top put one buffer before
-the scan input of the update reset synchronizer's first stage, which read
-0.1 ps short flat.
+mode setup has +13.0 ps and hold +27.1 ps at SS, and +199.5 and +9.1 ps at
+FF, and in shift mode hold has +27.1 and +9.1 ps. As at the top, the
+functional mode disables the scan-input checks of the flops that the
+partitions' scan inputs reach, which capture nothing while ``scan_en`` is 0;
+the flat script confirms that the case analysis holds each of their scan
+enables at 0. The top's hold is repaired on its extracted wires in the hold
+ECO stage, as the run record Hold repair at the top describes.

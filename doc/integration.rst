@@ -1,0 +1,523 @@
+============================
+Takahe-LPM integration notes
+============================
+
+Takahe-LPM reaches the chip as one hard block, the top ``takahe_lpm``. It
+contains eight placements of the hardened pipe partition ``lpm_partition``, the
+spine logic and the eight result banks, and it is built in ASAP7. You place it
+as a macro, join its supply straps from the chip grid, drive its clocks, resets
+and phase input, and connect its pipe, control, update and scan ports. The
+ports, words and registers are specified in the Takahe-LPM interface, and the
+floorplan, clocks, resets and budgets in the Takahe-LPM specification. These
+notes add what the chip needs beyond them.
+
+Measured figures come from the release run of ``make signoff`` at commit
+``e9baed8``, whose routed partition is run part-06 and whose routed top is run
+top-11. Each table names its run, in a column or in the sentence before it.
+
+Outline and placement
+=====================
+
+The arrangement of the partitions, the spine and the result banks is described
+in the specification, section Floorplan, and the sum that sets the die in
+section Die. The routed top has this outline and these positions, in um from
+the lower-left corner of the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Item
+     - Size or position
+     - Run
+   * - Outline
+     - 500.796 x 574.020
+     - top-11
+   * - Site and row grid of the outline
+     - 9,274 sites of 0.054 by 2,126 rows of 0.27
+     - top-11
+   * - Core area
+     - 1.080 inside the outline on every side
+     - top-11
+   * - Partition outline
+     - 110.214 x 174.960
+     - part-06
+   * - Upper row, partitions 0 to 3 from west to east, R0
+     - y 387.072 to 562.032, left edges at x 12.000, 134.208, 256.416
+       and 378.624
+     - top-11
+   * - Lower row, partitions 7 to 4 from west to east, R180
+     - y 11.976 to 186.936, left edges at x 11.970, 134.178, 256.386
+       and 378.594
+     - top-11
+   * - Spine, between the rows' channels
+     - y 198.936 to 375.072
+     - top-11
+   * - Result banks 0 to 3, mirrored (MY)
+     - x 12.000 to 106.280, y 203.712 to 370.312
+     - top-11
+   * - Result banks 4 to 7, R0
+     - x 394.516 to 488.796, y 203.712 to 370.312
+     - top-11
+
+Place the block in orientation R0, with its lower-left corner next to the PLL
+at the die corner, because the core clock pin and the clock trunk start there.
+Other orientations have not been checked. The outline is a whole number of
+sites and rows, so the block fits the chip's row grid.
+
+The block uses every metal layer over its whole outline. Its signals route on
+M1 to M7, as the specification states in section Clock trunk and layers, and
+its supply grid takes M1, M2 and M5 to M9. Place no cell and route no wire of the chip inside the
+outline, on any layer. The channels at the edge of the block lie inside the
+outline, so the block needs no halo outside it.
+
+Pins
+====
+
+Every signal pin is a rectangle of 0.024 x 0.084 um at the outline. Pins on the
+west and east edges are on M4, and pins on the north and south edges on M5.
+The edges follow the specification, section Die. Positions are pin centres in
+um, measured on the routed top of run top-11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 10 8 40
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position
+   * - ``core_clk``
+     - west
+     - M4
+     - y 6.012
+   * - ``scan_clk``
+     - west
+     - M4
+     - y 7.980
+   * - ``update_rst_n``, ``half_rst_n``, ``core_rst_n``
+     - west
+     - M4
+     - y 11.532, 11.628 and 11.724
+   * - ``clk_phase[1:0]``
+     - west
+     - M4
+     - y 11.820 to 11.916
+   * - ``axi_*``
+     - west
+     - M4
+     - y 200.940 to 373.452
+   * - ``scan_in[35:0]``, ``scan_en``, ``scan_mode``
+     - west
+     - M4
+     - y 199.020 to 374.988
+   * - ``upd_*``
+     - east
+     - M4
+     - y 200.556 to 373.452
+   * - ``scan_out[35:0]``
+     - east
+     - M4
+     - y 199.020 to 374.988
+
+Each pipe's ports stand beside its own partition. Its key ports (``pipeN_key_*``)
+and result ports (``pipeN_res_*``) take two separate stretches of the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 8 32 32
+
+   * - Pipe
+     - Edge
+     - Layer
+     - Key ports
+     - Result ports
+   * - 0
+     - north
+     - M5
+     - x 56.172 to 60.876
+     - x 75.660 to 98.220
+   * - 1
+     - north
+     - M5
+     - x 178.380 to 183.084
+     - x 197.868 to 220.428
+   * - 2
+     - north
+     - M5
+     - x 300.588 to 305.292
+     - x 320.076 to 342.636
+   * - 3
+     - north
+     - M5
+     - x 422.796 to 427.500
+     - x 442.284 to 464.844
+   * - 4
+     - south
+     - M5
+     - x 439.884 to 444.588
+     - x 402.540 to 425.100
+   * - 5
+     - south
+     - M5
+     - x 317.676 to 322.380
+     - x 280.332 to 302.892
+   * - 6
+     - south
+     - M5
+     - x 195.468 to 200.172
+     - x 158.124 to 180.684
+   * - 7
+     - south
+     - M5
+     - x 73.260 to 77.964
+     - x 35.916 to 58.476
+
+If you use the partition's own views, its pins follow the same rule: M4 on the
+west and east edges, M5 on the north and south edges, on the edges given in the
+Takahe-LPM interface, section Partition ports.
+
+Power
+=====
+
+The block has two supply nets, ``VDD`` and ``VSS``. Its supply pins are the
+top's M9 straps, which run the full height of the outline. Join every one of
+them from the chip grid, with vias from the layer above or with M9 straps of
+your own at the same positions. The M8 and M7 straps beneath them are internal
+and are listed so that you can check your vias against them. Positions are strap
+edges in um, measured on the routed top of run top-11, and every strap repeats
+at its pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 10 10 12 24 24
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Straps per net
+     - First ``VSS`` strap
+     - First ``VDD`` strap
+   * - M9 (pins)
+     - vertical
+     - 1.600
+     - 21.6
+     - 23
+     - x 4.280 to 5.880
+     - x 6.880 to 8.480
+   * - M8
+     - horizontal
+     - 1.600
+     - 21.6
+     - 27
+     - y 4.280 to 5.880
+     - y 6.880 to 8.480
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - 46
+     - x 2.808 to 3.352
+     - x 3.672 to 4.216
+
+The last M9 pair stands at x 479.480 to 481.080 (``VSS``) and x 482.080 to
+483.680 (``VDD``). The abstract also shows the ends of the top's M6 straps on
+the west and east edges as supply pins. The drop below was computed with the
+supply on the M9 pins alone, so connect there. Inside the block, each
+partition's supply pins are its M6 straps (0.288 um wide at a pitch of 5.4 um),
+which the top joins from its M7 straps.
+
+The specification shares the static IR drop limit between the partition and
+the top (section Clock trunk and layers). Sign-off measured these drops, each
+with ideal supplies at the level's own pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - ``lpm_partition``, pins on M6
+     - 0.546% (3.82 mV)
+     - 0.532% (3.73 mV)
+     - part-06
+   * - ``takahe_lpm``, pins on M9
+     - 0.874% (6.12 mV)
+     - 0.850% (5.95 mV)
+     - top-11
+
+Added, the two levels' worst drops come to 1.42% on ``VDD`` and 1.38% on
+``VSS``.
+The drop of your own grid between the chip's supply and the M9 pins comes on
+top of these figures. Both runs took their current from the bench workload at
+the typical corner, which gives the block 388.6 mW in all (top-11), of which
+39.5 mW in each partition (part-06). They take the SRAM power given in the
+specification, so the power and the drops are estimates.
+
+Clocks
+======
+
+Core clock entry
+----------------
+
+``core_clk`` enters on the west edge, 6.012 um above the lower-left corner,
+beside ``scan_clk``. The root mux stands next to the two pins, and the trunk
+runs from there as the specification describes in section Clock trunk and
+layers. Drive the pin from the PLL at the die corner over a short wire. The
+figures below assume the drive of one ``BUFx4_ASAP7_75t_R`` cell at the pin,
+as the constraints give every input.
+
+Divided clocks and the phase input
+----------------------------------
+
+The block makes its half and update clocks itself from ``core_clk``, with one
+divider at the top and one in each partition, so you supply no divided clock.
+You drive ``clk_phase[1:0]`` instead, from the core/4 count that divides the
+clocks of the block's neighbours (the pipes, the AXI fabric and the CPU
+complex). What it must carry, and how the dividers take it during the core
+reset, is given in the specification, section Divider phase. Drive it from
+a register on ``core_clk``, within the budget of section Top ports.
+
+The block reads ``clk_phase`` only while the core reset is in effect. After the
+release its dividers count freely. If the chip stops or restarts the
+neighbours' dividers, assert the core reset again so that the block takes the
+new phase.
+
+The timing views of the block time the pipe, AXI4-Lite and update ports against
+``core_clk``, because a view holds no internal divided clock. In the chip's
+timing, give the pipe and AXI4-Lite ports two core cycles (a multicycle path of
+2 for setup and 1 for hold) and the update stream four (4 for setup and 3 for
+hold), in the way the top treats the pipe ports of its partition views
+(specification, section Clocks).
+
+Insertion delay and balancing
+-----------------------------
+
+The port budgets count from the mean clock arrival at the block's registers,
+and only the reset bound counts from the pin. Your tree must therefore clock the neighbour registers of each interface at the
+arrival at the block's clock pin plus the mean below. Any skew that your tree
+leaves against these means comes out of that interface's budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 20 20
+
+   * - Ports
+     - Clock at the registers
+     - Mean at SS (ps)
+     - Mean at FF (ps)
+   * - ``pipeN_*``, ``axi_*``
+     - ``half_clk``
+     - 547.3
+     - 373.0
+   * - ``upd_*``
+     - ``update_clk``
+     - 537.3
+     - 366.3
+   * - ``clk_phase``, scan ports in the functional mode
+     - ``core_clk``
+     - 502.6
+     - 349.3
+   * - Every port in shift mode, from the ``scan_clk`` pin
+     - ``scan_clk``
+     - 523.1
+     - 359.2
+
+These means were read on the routed top of run top-11 with its extracted wires
+and the partition's views, over the top's own registers, as the top's
+constraints count them. Over every core register of the block, the partitions'
+included, the mean is 478.7 ps at SS and 343.4 ps at FF (top-11 with part-06,
+flat). The latest arrivals and the skew, against their limits, are given in
+the specification, section Status of the figures, and both insertion budgets
+in section Insertion delay and skew.
+
+Inside the block, the trunk brings ``core_clk`` to the eight partition clock
+pins at 321.4 to 324.9 ps at SS and 240.0 to 242.8 ps at FF (top-11). From its
+own pin a partition clocks its core registers at a mean of 163.1 ps at SS and
+105.8 ps at FF, and its half-clock registers at 206.8 and 131.3 ps (part-06).
+
+The timing views also give a minimum and a maximum clock tree path at the clock
+pin. On the partition's view at SS (part-06) these are 0.18 ps and 200 to
+226 ps, against a mean register arrival of 163.1 ps, so balance against the
+means above and not against the views.
+
+Resets
+======
+
+The three resets are asynchronous at the pins. Each one goes to the first stage
+of its own synchronizer inside the block, within the bound given in the
+specification, section Top ports, so you need no synchronizer of your own. The
+minimum length of each reset, its effect alone, and the ports that stay closed
+during it are specified in section Resets.
+
+Bring the block up in this order:
+
+1. Start ``core_clk`` and drive ``clk_phase`` from your divider count.
+2. Assert ``core_rst_n``, ``half_rst_n`` and ``update_rst_n``, or hold them
+   asserted from power-up.
+3. Keep them asserted for at least the minimum length with ``core_clk``
+   running. The dividers load their phase during this time.
+4. Release them in any order.
+5. Wait for each ready output before the first transfer on its port.
+
+Port budgets
+============
+
+The input and output delay of every top port, the clock uncertainty and the
+corners are given in the specification, section Top ports, and the partition's
+own budgets in section Partition ports. Each budget counts from the mean
+arrival of its clock, as described under Insertion delay and balancing above.
+Every minimum delay is 0.
+
+Sign-off drove and loaded the ports as follows. A weaker driver or a larger
+load on your side comes out of the budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Functional mode
+     - Shift mode
+   * - Every input, the clock pins included
+     - ``BUFx4_ASAP7_75t_R`` driver
+     - ``BUFx4_ASAP7_75t_R`` driver
+   * - ``pipeN_key_ready``, ``pipeN_res_*``
+     - 4 fF load
+     - 10 fF load
+   * - ``axi_*`` outputs, ``upd_ready``, ``scan_out``
+     - 10 fF load
+     - 10 fF load
+
+Hold ``scan_mode`` and ``scan_en`` at 0 in the functional mode, because the
+functional constraints assume both are 0.
+
+Scan
+====
+
+The chains, their names and the rules for scan mode are given in the
+specification, section Modes and scan. The layout stitched these chains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 30 15
+
+   * - Chains
+     - Scan flops
+     - Chain ends in
+     - Run
+   * - 0 to 31 with *n* mod 4 = 0, 1 or 2
+     - 1,874
+     - A lockup latch ``DLLx1_ASAP7_75t_R`` in the partition
+     - part-06
+   * - 0 to 31 with *n* mod 4 = 3
+     - 1,873
+     - A lockup latch ``DLLx1_ASAP7_75t_R`` in the partition
+     - part-06
+   * - 32
+     - 2,209
+     - A scan flop of the top, with no lockup latch
+     - top-11
+   * - 33, 34 and 35
+     - 2,210
+     - A scan flop of the top, with no lockup latch
+     - top-11
+
+Chains 32 to 35 run through the top's core flops first, then its half and update
+flops. Where one of them passes from one clock tree to the next, a lockup latch
+``DLLx1_ASAP7_75t_R`` on the launching flop's clock stands between the two flops,
+seven in all. These latches add no shift cycle. The scan shift simulation of the
+release run shifted through all 4 partition chains and all 36 chains of the top
+at these lengths with no mismatch. The longest chain takes 2,210 scan clocks to load. The lockup latches are open while ``scan_clk`` is low, so
+chains 0 to 31 change their ``scan_out`` after the falling edge, half a scan
+period after chains 32 to 35, which change after the rising edge. If you join a
+chain of the block to a chip chain on another clock branch, put a lockup latch
+of your own between them.
+
+Only the shift mode is constrained and signed off. Enter and leave it in this
+order:
+
+1. Assert all three resets, and keep them asserted until the reset that ends
+   the test.
+2. Stop ``core_clk`` and ``scan_clk`` low.
+3. Set ``scan_mode`` to 1, then ``scan_en`` to 1.
+4. Shift on ``scan_clk``.
+5. Stop ``scan_clk`` low, set ``scan_en`` to 0, then ``scan_mode`` to 0.
+6. Start ``core_clk`` with the resets still asserted and ``clk_phase``
+   driven, and keep the core reset asserted for at least its minimum length,
+   so that the dividers load their phase again.
+7. Release the resets as in section Resets.
+
+Views
+=====
+
+Make builds the hand-off views from the routed database of each level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - Views
+   * - ``make handoff``
+     - Both levels
+   * - ``make lpm_partition/handoff``
+     - The partition
+   * - ``make takahe_lpm/handoff``
+     - The top, on the routed partition's views
+
+Each level's views are written to ``build/handoff/LEVEL/``, where ``LEVEL`` is
+``lpm_partition`` or ``takahe_lpm``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - Merged layout
+   * - ``LEVEL.lef``
+     - Abstract with the outline, pins, obstructions and supply pins
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - Timing model at each corner
+   * - ``LEVEL.v``
+     - Netlist without physical cells (fill, decap and taps)
+   * - ``LEVEL_physical.v``
+     - Netlist with the physical cells
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - Extracted parasitics at each corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of the functional and shift modes
+   * - ``readback.rpt``
+     - What each view held when it was read back in a fresh session
+
+The run record of the hand-off views states what each view held when it was
+read back, how the top's timing model compares with the routed top, and how
+the hand-off constraints differ from those that sign-off used. The kit has no
+layout for its SRAMs, so the GDS holds each SRAM as an empty cell of its name,
+which sign-off reads as a black box with its LEF pins. Your merge must bring the
+SRAM layouts.
+
+Caveats
+=======
+
+The SRAMs of the kit have typical timing views only, and the constraints give
+them twice the derate of the other cells. Every timing figure on a path through
+an SRAM is therefore an estimate, both the slack of such paths and the arcs of
+the timing views that pass through one. The power and IR drop figures above are
+estimates too, because they take the SRAM power from the specification.
+
+The block is about twice the size that the requirements estimate. It
+synthesizes to 361,919 cells against about 185,000, and top-11 with its eight
+copies of part-06 holds 426,503 placed cells. The cause is given in the run
+record First synthesis at full size, and the README lists the size among the
+open items. The outline follows from this size (specification, section Die). Plan the chip's area from the outline above,
+not from the requirements' estimate.
+
+The GDS holds no metal fill, and the kit has no antenna rules, so neither metal
+density nor antennas were checked. The sign-off status of each level is given
+in the README, section Status.
