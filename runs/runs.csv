@@ -1,14 +1,19 @@
-run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pct,note
-part-01,working tree after 55849df,lpm_partition,place,0.0,0.0,-10.2,0.0997,not routed,12761,72767,43.4,first full partition at a 137.7 x 219.0 um outline
-part-02,aaa4428,lpm_partition,place,0.0,0.0,-10.3,0.0995,not routed,12822,73132,53.2,outline reset to 124.8 x 198.5 um; worst setup slack +45.3 ps
-top-01,working tree after aaa4428,takahe_lpm,place,-459.8,-15875.6,34.0,0.0992,not routed,234062,59312,68.0,pipe ports timed on the core clock at the partition views
-top-02,working tree after aaa4428,takahe_lpm,place,0.0,0.0,34.0,0.0992,not routed,234053,59312,68.0,two core cycles at the partition views' pipe pins; worst setup slack +50.1 ps
-top-03,working tree before a0bf93b,takahe_lpm,route,20.1,0.0,-1.6,0,51,,,,first route on the routed partition views; an M6 strap pair 0.15 um above the upper row's pipe pins
-top-04,working tree before a0bf93b,takahe_lpm,finish,21.0,0.0,-6.8,0,0,,,,upper row 0.864 um south clears the straps; hold repaired with 10 ps to spare
-top-05,54a8672,takahe_lpm,finish,59.5,0.0,2.5,0,0,190306,67269,67,hold repaired with 25 ps to spare; reset inputs still without port buffers
-top-06,e770560,takahe_lpm,finish,49.3,0.0,1.5,0,0,190330,67577,67,bare reset inputs buffered in the clock tree stage; 8675 hold buffers
-part-03,working tree after 578c06f,lpm_partition,finish,23.8,0.0,6.4,14,2,10156,46170,54.4,first routed partition; overflow in global-route tracks; sign-off failed on 2 M4 markers at the stacked banks and 74 unbuffered ports and a port skew of 159 ps
-part-04,working tree after 4835375,lpm_partition,finish,22.0,0.0,6.3,9,0,10168,,54,banks 1.008 um apart and ports buffered except the scan outputs; no router marker; cells not counted
-part-05,c2ebab2,lpm_partition,finish,12.9,0.0,7.2,21,0,10164,46283,54.4,scan outputs buffered too; whole sign-off fails only the scan run of the routed netlist; sign-off setup +17.6 ps and hold +2.0 ps
-lanes-01,bc61873,lpm_partition,place,-90.3,-417.2,-6.7,0.0998,not routed,9900,40023,53.1,first three-lane partition at 110.2 x 175.0 um; worst paths are the scan outputs behind the lockup latches (later given a functional false path) and a -30.7 ps bank bid path
-top-07,5965af3,takahe_lpm,finish,49.3,0.0,5.0,0,0,190330,67578,67,top-06 with the hold ECO stage: one buffer before the update reset synchronizer's scan input; flat timing met in both modes
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pct,note,hold_cells,inserted_cells
+part-01,working tree after 55849df,lpm_partition,place,0.0,0.0,-10.2,0.0997,not routed,12761,72767,43.4,first full partition at a 137.7 x 219.0 um outline,,
+part-02,aaa4428,lpm_partition,place,0.0,0.0,-10.3,0.0995,not routed,12822,73132,53.2,outline reset to 124.8 x 198.5 um; worst setup slack +45.3 ps,,
+top-01,working tree after aaa4428,takahe_lpm,place,-459.8,-15875.6,34.0,0.0992,not routed,234062,59312,68.0,pipe ports timed on the core clock at the partition views,,
+top-02,working tree after aaa4428,takahe_lpm,place,0.0,0.0,34.0,0.0992,not routed,234053,59312,68.0,two core cycles at the partition views' pipe pins; worst setup slack +50.1 ps,,
+top-03,working tree before a0bf93b,takahe_lpm,route,20.1,0.0,-1.6,0,51,,,,first route on the routed partition views; an M6 strap pair 0.15 um above the upper row's pipe pins,,
+top-04,working tree before a0bf93b,takahe_lpm,finish,21.0,0.0,-6.8,0,0,,,,upper row 0.864 um south clears the straps; hold repaired with 10 ps to spare,,
+top-05,54a8672,takahe_lpm,finish,59.5,0.0,2.5,0,0,190306,67269,67,hold repaired with 25 ps to spare; reset inputs still without port buffers,,
+top-06,e770560,takahe_lpm,finish,49.3,0.0,1.5,0,0,190330,67577,67,bare reset inputs buffered in the clock tree stage; 8675 hold buffers,,
+part-03,working tree after 578c06f,lpm_partition,finish,23.8,0.0,6.4,14,2,10156,46170,54.4,first routed partition; overflow in global-route tracks; sign-off failed on 2 M4 markers at the stacked banks and 74 unbuffered ports and a port skew of 159 ps,,
+part-04,working tree after 4835375,lpm_partition,finish,22.0,0.0,6.3,9,0,10168,,54,banks 1.008 um apart and ports buffered except the scan outputs; no router marker; cells not counted,,
+part-05,c2ebab2,lpm_partition,finish,12.9,0.0,7.2,21,0,10164,46283,54.4,scan outputs buffered too; whole sign-off fails only the scan run of the routed netlist; sign-off setup +17.6 ps and hold +2.0 ps,,
+lanes-01,bc61873,lpm_partition,place,-90.3,-417.2,-6.7,0.0998,not routed,9900,40023,53.1,first three-lane partition at 110.2 x 175.0 um; worst paths are the scan outputs behind the lockup latches (later given a functional false path) and a -30.7 ps bank bid path,,
+top-07,5965af3,takahe_lpm,finish,49.3,0.0,5.0,0,0,190330,67578,67,top-06 with the hold ECO stage: one buffer before the update reset synchronizer's scan input; flat timing met in both modes,8699,27892
+top-08,working tree after 2836c66,takahe_lpm,finish,53.0,0.0,10.5,0,0,,57533,,"chains ordered on the clock tree with lockup latches between domains, divider and scan taps by arrival, crosstalk repair off, hold repaired before routing only beyond 20 ps and the rest in the ECO on extracted wires with delay cells; sign-off equivalence failed: a chain's new end cut a buffer that also drove u_part4/core_rst_n",1219,17850
+top-09,working tree after c18c244,takahe_lpm,finish,40.7,0.0,11.9,0,0,189453,56239,66,"chain ends fixed, slew repair ahead of setup repair at the clock tree; sign-off failed only on slew: six single-load wires of 170 to 180 um beside the result banks at up to 349 ps against 320",1306,16554
+top-10,27c148d,takahe_lpm,finish,40.7,0.0,11.9,0,0,189453,,66,"first release run: a buffer halfway along each long wire in the ECO, legalized at the wires' ends; sign-off read up to 413 ps of slew, and the run was stopped",,
+part-06,e9baed8,lpm_partition,finish,12.9,0.0,7.2,21,0,10164,46288,54.4,"release run in a fresh clone: layout byte for byte part-05's; SIGNOFF PASS with the release bench, setup +17.6 ps and hold +2.0 ps",1185,6706
+top-11,e9baed8,takahe_lpm,finish,40.7,0.0,11.9,0,0,189453,56239,66,"release run in a fresh clone: long single-load wires widened in the ECO; SIGNOFF PASS with 29 checks (the top's step run again alone after the kernel killed it for want of memory), setup +45.7 ps and hold +9.5 ps; flat timing met in both modes",1306,16554

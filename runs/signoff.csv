@@ -15,17 +15,17 @@ lpm_partition,timed_endpoints,39063
 lpm_partition,wire_length_um,421906
 takahe_lpm,bench_accept_pct,81.9
 takahe_lpm,bench_key_to_result_cycles,42
-takahe_lpm,cell_area_um2,8771.18
+takahe_lpm,cell_area_um2,7894.28
 takahe_lpm,core_area_um2,285150
 takahe_lpm,die_area_um2,287467
 takahe_lpm,excepted_endpoints,1664
 takahe_lpm,exceptions,13
-takahe_lpm,hold_slack_ns,0.003323
+takahe_lpm,hold_slack_ns,0.009472
 takahe_lpm,max_delays_ns,0.444
 takahe_lpm,multicycles,3
 takahe_lpm,period_ns,0.8889
-takahe_lpm,power_mw,389.104
-takahe_lpm,setup_slack_ns,0.050838
+takahe_lpm,power_mw,388.635
+takahe_lpm,setup_slack_ns,0.045737
 takahe_lpm,synth_cells,39759
-takahe_lpm,timed_endpoints,54833
-takahe_lpm,wire_length_um,1.28405e+06
+takahe_lpm,timed_endpoints,54847
+takahe_lpm,wire_length_um,1.27735e+06
