@@ -6,7 +6,7 @@ commit ``e9baed8`` with a new build folder, built the top of run top-11 on the p
 part-06. Its own sign-off of the top was killed by the kernel for want of memory about six minutes
 in, while other sign-off runs and CI shared the machine (see the record Release 1.0). The same
 command, ``signoff run -j 12 --record signoff/takahe_lpm.toml``, was run again alone in that
-clone and build folder and took 34 minutes. These are the check lines of its log.
+clone and build folder and took 35 minutes. These are the check lines of its log.
 
 .. code-block:: text
 
