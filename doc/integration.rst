@@ -495,7 +495,7 @@ Each level's views are written to ``build/handoff/LEVEL/``, where ``LEVEL`` is
    * - ``readback.rpt``
      - What each view held when it was read back in a fresh session
 
-The run record of the hand-off views states what each view held when it was
+The run record Hand-off views of both levels states what each view held when it was
 read back, how the top's timing model compares with the routed top, and how
 the hand-off constraints differ from those that sign-off used. The kit has no
 layout for its SRAMs, so the GDS holds each SRAM as an empty cell of its name,
