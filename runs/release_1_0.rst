@@ -110,11 +110,14 @@ Release bars
 ``signoff run --release`` was run at each level on the release layouts. At the partition
 it gave ``SIGNOFF PASS lpm_partition: 29 passed`` in 46 minutes (in the clone of
 ``27c148d``, whose partition layout, bench and partition configuration equal those of
-``e9baed8``). At the top it ran in the clone of ``58a7892`` brought to ``e9baed8`` and
-was stopped after its first 14 checks had passed (lock, size, structure, placement,
-design, equiv, crossings, grid, electrical, parasitics, corners, slack, lvs, coverage),
-to give the release run's sign-off of the top the machine's memory. The other checks of
-the top were not run under the release bars.
+``e9baed8``). At the top, a first try in the clone of ``58a7892`` brought to ``e9baed8``
+was stopped after its first 14 checks had passed, to give the release run's sign-off of
+the top the machine's memory. It was then run alone in the release clone and build folder
+(``signoff run -j 13 signoff/takahe_lpm.toml --release``) and gave, in 36 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS takahe_lpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Against the README
 ------------------
