@@ -169,7 +169,7 @@ runs/%_placed.png: $(BUILD)/%/place.def flow/image.tcl
 # Every step runs to its end, and a failed one fails the goal after the summary.
 CI := $(BUILD)/ci
 CI_JOBS ?= 4
-CI_STEPS := model $(addprefix bench_,$(LEVELS)) place views equivalence $(addprefix early_,$(LEVELS)) check
+CI_STEPS := model unit $(addprefix bench_,$(LEVELS)) place views equivalence $(addprefix early_,$(LEVELS)) check
 .PHONY: $(addprefix ci/,$(CI_STEPS))
 
 ci:
@@ -197,6 +197,10 @@ ci_step = @echo "ci: $(1) started"; \
 # Model tests
 ci/model:
 	$(call ci_step,model,python3 -m unittest discover -s model)
+
+# Unit testbenches
+ci/unit:
+	+$(call ci_step,unit,$(MAKE) --no-print-directory unit)
 
 # Sign-off of the design, the bench, its coverage and its mutants at each level
 CI_CHECKS := lock,design,bench,coverage,mutants

@@ -1,10 +1,11 @@
 # Own simulations
 
 BENCH_FILES := tb/lpm_bench_pkg.sv tb/takahe_lpm_tb.sv
+UNIT_TESTS := secded counter
 BENCH_RUNS := workload latency change saturate errors axi reset_core reset_half reset_update reset_together reset_sweep scan
 SIMULATION_DIR := $(BUILD)/simulation
 
-.PHONY: simulations phase xcheck bench $(addprefix bench/,$(BENCH_RUNS))
+.PHONY: simulations phase xcheck bench $(addprefix bench/,$(BENCH_RUNS)) unit $(addprefix unit/,$(UNIT_TESTS))
 
 simulations: phase xcheck bench
 
@@ -28,3 +29,19 @@ $(addprefix bench/,$(BENCH_RUNS)): bench/%:
 	@mkdir -p $(SIMULATION_DIR)
 	@$(call simulate_bench,tb/sources.f,$(BENCH_FILES),takahe_lpm_tb,+test=$*) > $(SIMULATION_DIR)/bench_$*.log 2>&1; \
 	  status=$$?; echo "bench $*: $$(tail -1 $(SIMULATION_DIR)/bench_$*.log)"; test $$status -eq 0
+
+# Unit testbenches of single modules
+# UNIT_RTL may name another copy of the RTL, for example one with a mutant applied.
+UNIT_RTL ?= rtl
+UNIT_DIR := $(BUILD)/unit
+UNIT_MODULES_secded := lpm_pkg lpm_secded_encode lpm_secded_decode
+UNIT_MODULES_counter := lpm_counter
+
+# A test passes only on a clean exit whose last line is its pass line
+unit: $(addprefix unit/,$(UNIT_TESTS))
+$(addprefix unit/,$(UNIT_TESTS)): unit/%: tests/unit/top/%_tb.sv
+	@mkdir -p $(UNIT_DIR)
+	@echo "unit testbench $*"
+	@$(simulate) $(patsubst %,$(UNIT_RTL)/%.sv,$(UNIT_MODULES_$*)) $< --top $*_tb --seed 1 > $(UNIT_DIR)/$*.log 2>&1; \
+	  status=$$?; result=$$(grep -E "PASS|FAIL" $(UNIT_DIR)/$*.log | tail -1); echo "unit $*: $${result:-no pass line}"; \
+	  test $$status -eq 0 && test "$$(tail -1 $(UNIT_DIR)/$*.log)" = "$$(echo $* | tr a-z A-Z) PASS" && ! grep -q "FAIL" $(UNIT_DIR)/$*.log
