@@ -293,7 +293,12 @@ of 20 at the partition (28 and 16 before).
        word with its own check bits, and error injection inverts check bit 0
        (syndrome 1) or check bits 0 and 1 (syndrome 3, parity even). Only a
        word that changes inside the result bank gives syndrome 14 or 15.
-     - survived
+       The unit testbench of the SEC-DED pair (``make unit``) inverts every
+       single bit and every pair of bits of the 39-bit word for 468 data
+       words. Run on a copy of the RTL with this change, it reported 936
+       errors: a bit 9 error was left uncorrected and a bit 10 error also
+       inverted bit 9.
+     - survived at the ports, caught by ``make unit``
    * - top
      - 12
      - Root lookup of partition 2 keeps three free places in its exit queue
@@ -305,8 +310,12 @@ of 20 at the partition (28 and 16 before).
      - 18
      - Miss counter of pipe 7 never saturates
      - Saturation needs 2\ :sup:`32` - 16 misses on pipe 7, at least
-       8.6 x 10\ :sup:`9` core clocks, far beyond any bench run.
-     - survived
+       8.6 x 10\ :sup:`9` core clocks, far beyond any bench run. The unit
+       testbench of the counter (``make unit``) starts a one-bit and a
+       four-bit counter up to 40 below the top and compares every clock with
+       a saturating sum. Run on a copy of the RTL with this change, both
+       counters wrapped to zero (3,800 errors).
+     - survived at the ports, caught by ``make unit``
    * - top
      - 98
      - Stage 4 loads its exit register only while the exit queue has room
