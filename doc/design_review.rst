@@ -261,12 +261,13 @@ Mutants left by the sign-off
 The mutant check of the last full sign-off left six mutants alive at each
 level. A mutant of the top sits in one instance, while a mutant of the
 partition sits in its module and so acts in all eight partitions at once. The
-testbench now catches five of the twelve. For each of the others the table
+testbench now catches six of the twelve, and the unit testbenches catch two
+more that no input at the ports can reach. For each of the others the table
 gives the reason why no test at the ports shows it, and where the change
 cannot show at the ports under the rules of the Takahe-LPM interface, the
 argument for that. The last column is the verdict of the mutant check run
 with this testbench at both levels, which catches 28 of 30 drawn mutants and
-19 of 20 control mutants at the top (26 and 18 before), and 29 of 30 and 17
+19 of 20 control mutants at the top (26 and 18 before), and 29 of 30 and 18
 of 20 at the partition (28 and 16 before).
 
 .. list-table::
@@ -320,9 +321,15 @@ of 20 at the partition (28 and 16 before).
      - 98
      - Stage 4 loads its exit register only while the exit queue has room
      - No test found. The exits leave in the same order on the same clocks.
-       Only the release of a stage slot moves one clock later after the queue
-       of ring exits has been full, and no run, the rotated traffic on the
-       scan clock included, made that clock visible at a port.
+       Only the release of a stage slot moves one clock later, when the exit
+       register is empty while the queue of ring exits is full. Under a steady
+       load the register refills from the waiting slots as soon as the queue
+       takes its lookup, so it is seldom empty at that point. No run made the
+       later release visible at a port: neither the rotated traffic on the
+       scan clock nor the shared exit link of ``test=saturate``, which keeps
+       the queue of ring exits of stage 4 full behind an exit link that is
+       granted about once in eight clocks. With the change that run passes
+       and returns the same number of results on every pipe in that load.
      - survived
    * - top
      - 106
@@ -367,18 +374,21 @@ of 20 at the partition (28 and 16 before).
      - The drain flag for the half side is set during the core reset
      - No test at the ports can tell. In functional mode the clear of the
        half side covers the flag. In scan mode every key port opens one scan
-       clock later after a reset that ends on one phase of the dividers, and
-       the specification gives no exact opening time.
+       clock later after a reset that ends on one phase of the dividers. The
+       Resets section of the specification asks you to wait for ready and
+       gives no opening time, and every pipe still opens on the same scan
+       clock as the others, so no stated bound is broken.
      - survived
    * - partition
      - 108
      - The exit queue forgets that its last exit was a root exit after a
        clock without a send
-     - No test at the ports can tell. After a clock without credit the next
-       root exit goes ahead of a waiting ring exit instead of after it, so
-       two results swap places on the exit link. The order of results is
-       free, and every partition does the same. A root exit that held ring
-       exits off for good would fail ``test=scan``, in which the misses of
-       pipe 0 and the ring exits of the other pipes share exit link 0 and
-       every pipe must get a result within 1,500 scan clocks.
-     - survived
+     - ``test=saturate``, shared exit link. Pipes 1 to 6 keep result bank 3
+       busy, and pipe 0 sends misses together with lookups that hold pipe 0
+       at the head of exit link 7, so exit link 0 gets its credits one at a
+       time. Pipe 7 sends lookups that leave at stage 0 and must get a
+       result at least once in 64 core clocks, four times the gap that the
+       alternation in the Result scheduler section of the specification
+       allows. With the change every such credit goes to a root exit, and
+       pipe 7 breaks the bound within about 200 clocks of the load.
+     - caught

@@ -319,6 +319,13 @@ results in one clock. A read in the replicated region goes to a home bank
 that also rotates every clock, so a read that is blocked in one clock finds
 another bank in the next.
 
+The ranking puts each queue first once in eight clocks, and the head of the
+first queue is granted unless a table access holds its bank. While a
+partition has exits waiting, its exit link therefore gets a credit back at
+least once in eight clocks. Root exits and stage exits share the link. When
+both wait, the partition sends them in turn, one of each kind, and a lookup
+that leaves the ring never waits behind two root exits in a row.
+
 In-flight limit
 ---------------
 

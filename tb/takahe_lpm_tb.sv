@@ -22,6 +22,16 @@ module takahe_lpm_tb;
   // Per-pipe progress bound
   localparam int PROGRESS_CYCLES = 1500;
 
+  // Shared exit link
+  // Under the specification's Result scheduler rules exit link 0 gets a
+  // credit back at least once in eight clocks, and the partition takes root
+  // exits and ring exits in turn, so a ring exit leaves on link 0 at least
+  // once in 16 clocks. The gap bound allows four times that.
+  localparam int SHARE_CYCLES = 2000;
+  localparam int SHARE_GAP_CYCLES = 64;
+  localparam int SHARE_MISS_BLOCK = 100;
+  localparam int SHARE_BLOCK_KEYS = 64;
+
   // Pipe opening after a core reset
   // A core reset empties every pipe, and the resets reach all partitions over
   // pipelines of equal depth, so every pipe must raise ready on the same half
@@ -525,6 +535,7 @@ module takahe_lpm_tb;
   longint window_offers = 0;
   longint window_transfers = 0;
   int worst_latency = 0;
+  int progress_limit = PROGRESS_CYCLES;
   int last_latency = 0;
   longint latency_sum = 0;
   int results_total = 0;
@@ -768,9 +779,9 @@ module takahe_lpm_tb;
           if (res_valid[pipe]) begin
             take_result(pipe);
           end
-          if (outstanding[pipe] > 0 && cycle - progress_mark[pipe] > PROGRESS_CYCLES) begin
+          if (outstanding[pipe] > 0 && cycle - progress_mark[pipe] > progress_limit) begin
             miss($sformatf("pipe %0d: no result for %0d core clocks with %0d keys in flight",
-                           pipe, PROGRESS_CYCLES, outstanding[pipe]));
+                           pipe, progress_limit, outstanding[pipe]));
             progress_mark[pipe] = cycle;
           end
         end
@@ -1562,6 +1573,7 @@ module takahe_lpm_tb;
     for (int stage = 0; stage < 8; stage++) begin
       load_exit_link(stage, bench_first, key_count - bench_first);
     end
+    share_exit_link_zero();
   endtask
 
   // Send every pipe keys that leave the ring at one stage
@@ -1605,6 +1617,81 @@ module takahe_lpm_tb;
                      stage, rate, EXIT_RATE_FLOOR));
     end
     drain($sformatf("exit link %0d", stage));
+  endtask
+
+  // Root exits and ring exits on one exit link
+  // Every result of this load is in result bank 3. Pipes 1 to 6 send lookups
+  // that leave at their own stage, so bank 3 always has a reader ahead of
+  // links 0 and 7. Pipe 0 sends misses, which leave at its root, and lookups
+  // that leave at stage 7, which then hold pipe 0 ahead of link 0. Pipe 7
+  // sends lookups that leave at stage 0. Exit link 0 is then granted mostly
+  // when it leads, and pipe 7 gets results only while partition 0 takes root
+  // exits and ring exits in turn.
+  task automatic share_exit_link_zero();
+    logic [95:0] list [$];
+    logic [7:0] node_index [8];
+    logic [10:0] result_index;
+    int first;
+
+    // Write one-node subtries and an empty root entry
+    list.delete();
+    result_index = 11'(2047);
+    for (int stage = 0; stage < 8; stage++) begin
+      while (result_written[3][result_index]) begin
+        result_index--;
+      end
+      node_index[stage] = 8'(free_node_index(stage, 0));
+      list.push_back({CMD_RESULT_WRITE, 3'd3, result_index, 46'b0, $urandom});
+      list.push_back({CMD_NODE_WRITE, 3'(stage), 2'd0, node_index[stage], 16'b0,
+                      8'b0, 3'd3, result_index, 26'b0, 15'd1});
+      list.push_back({CMD_ROOT_WRITE, 8'(SHARE_MISS_BLOCK + 1 + stage), 53'b0,
+                      16'b0, node_index[stage], 2'd0, 3'(stage), 2'd2});
+      result_index--;
+    end
+    list.push_back({CMD_ROOT_WRITE, 8'(SHARE_MISS_BLOCK), 53'b0, 31'b0});
+    send_list(list, "one-node subtries with results in bank 3");
+    expect_walk = 1'b1;
+
+    // Make keys for the empty block and each subtrie
+    first = key_count;
+    for (int key = 0; key < 9 * SHARE_BLOCK_KEYS; key++) begin
+      keys[first + key] = {8'(SHARE_MISS_BLOCK + key / SHARE_BLOCK_KEYS), 24'($urandom), 80'b0};
+    end
+    key_count = first + 9 * SHARE_BLOCK_KEYS;
+
+    // Give each pipe its stream
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      stream_keys[pipe].delete();
+      stream_next[pipe] = 0;
+      stream_once[pipe] = 1'b0;
+    end
+    for (int key = 0; key < SHARE_BLOCK_KEYS; key++) begin
+      stream_keys[0].push_back(first + key);
+      stream_keys[0].push_back(first + 8 * SHARE_BLOCK_KEYS + key);
+      for (int pipe = 1; pipe < 7; pipe++) begin
+        stream_keys[pipe].push_back(first + (pipe + 1) * SHARE_BLOCK_KEYS + key);
+      end
+      stream_keys[7].push_back(first + SHARE_BLOCK_KEYS + key);
+    end
+    clear_counts();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      offer_percent[pipe] = 100;
+    end
+    $display("bench: core clock %0d: misses and stage 7 on pipe 0, stage 0 on pipe 7, own stage on the others",
+             cycle);
+
+    // Hold every pipe to the gap bound
+    wait_cycles(200);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      progress_mark[pipe] = cycle;
+    end
+    progress_limit = SHARE_GAP_CYCLES;
+    wait_cycles(SHARE_CYCLES);
+    progress_limit = PROGRESS_CYCLES;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      $display("bench: pipe %0d returned %0d results", pipe, results_seen[pipe]);
+    end
+    drain("shared exit link");
   endtask
 
   // Injected errors
