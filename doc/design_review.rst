@@ -258,15 +258,15 @@ model report meets its limits. Entries marked planned are not built yet.
 Mutants left by the sign-off
 ============================
 
-The mutant check of the last full sign-off left six mutants alive at each
-level. A mutant of the top sits in one instance, while a mutant of the
+The mutant check of the sign-off before release 1.0 left six mutants alive at
+each level. A mutant of the top sits in one instance, while a mutant of the
 partition sits in its module and so acts in all eight partitions at once. The
 testbench now catches six of the twelve, and the unit testbenches catch two
 more that no input at the ports can reach. For each of the others the table
 gives the reason why no test at the ports shows it, and where the change
 cannot show at the ports under the rules of the Takahe-LPM interface, the
-argument for that. The last column is the verdict of the mutant check run
-with this testbench at both levels, which catches 28 of 30 drawn mutants and
+argument for that. The last column is the verdict of the mutant check in the
+release 1.1 sign-off of both levels, which catches 28 of 30 drawn mutants and
 19 of 20 control mutants at the top (26 and 18 before), and 29 of 30 and 18
 of 20 at the partition (28 and 16 before).
 

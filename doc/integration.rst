@@ -13,7 +13,9 @@ notes add what the chip needs beyond them.
 
 Measured figures come from the release run of ``make signoff`` at commit
 ``e9baed8``, whose routed partition is run part-06 and whose routed top is run
-top-11. Each table names its run, in a column or in the sentence before it.
+top-11. The release 1.1 run at ``cf7644b`` rebuilt the same layouts and hand-off
+views byte for byte. Each table names its run, in a column or in the sentence
+before it.
 
 Outline and placement
 =====================

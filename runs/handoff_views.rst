@@ -2,7 +2,8 @@ Hand-off views of both levels
 =============================
 
 The hand-off views come from the release run, ``make signoff`` at commit ``e9baed8`` in a
-fresh clone with a new build folder. An earlier run at ``58a7892``, which differs only in
+fresh clone with a new build folder. The release 1.1 run at ``cf7644b`` built them again,
+and every view and read-back report was byte for byte the same (the logs aside). An earlier run at ``58a7892``, which differs only in
 the list of open items, gave hand-off views and read-back reports byte for byte the same,
 and its times are those below. Its last step, ``make handoff``, took the routed
 databases that the run had just signed off (partition run part-06, top run top-11). It

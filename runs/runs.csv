@@ -17,3 +17,5 @@ top-09,working tree after c18c244,takahe_lpm,finish,40.7,0.0,11.9,0,0,189453,562
 top-10,27c148d,takahe_lpm,finish,40.7,0.0,11.9,0,0,189453,,66,"first release run: a buffer halfway along each long wire in the ECO, legalized at the wires' ends; sign-off read up to 413 ps of slew, and the run was stopped",,
 part-06,e9baed8,lpm_partition,finish,12.9,0.0,7.2,21,0,10164,46288,54.4,"release run in a fresh clone: layout byte for byte part-05's; SIGNOFF PASS with the release bench, setup +17.6 ps and hold +2.0 ps",1185,6706
 top-11,e9baed8,takahe_lpm,finish,40.7,0.0,11.9,0,0,189453,56239,66,"release run in a fresh clone: long single-load wires widened in the ECO; SIGNOFF PASS with 29 checks (the top's step run again alone after the kernel killed it for want of memory), setup +45.7 ps and hold +9.5 ps; flat timing met in both modes",1306,16554
+part-07,cf7644b,lpm_partition,finish,12.9,0.0,7.2,21,0,10164,46288,54.4,"release 1.1 run in a fresh clone, one make signoff to exit status 0: layout byte for byte part-06's; SIGNOFF PASS with 28 checks, setup +17.6 ps and hold +2.0 ps; mutants 29 of 30 and 18 of 20",1185,6706
+top-12,cf7644b,takahe_lpm,finish,40.7,0.0,11.9,0,0,189453,56239,66,"release 1.1 run in a fresh clone, one make signoff to exit status 0: layout byte for byte top-11's; SIGNOFF PASS with 29 checks, setup +45.7 ps and hold +9.5 ps; flat timing met in both modes",1306,16554
