@@ -198,4 +198,6 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` passed in a fresh clone of ``cf7644b`` with an empty ``HOME`` in 8 minutes 53
-seconds, with the unit testbenches, and coverage and mutants at both levels.
+seconds, with the unit testbenches, and coverage and mutants at both levels. It passed
+again in 8 minutes 18 seconds in a fresh clone of ``9159101``, which adds the records of
+this release.
