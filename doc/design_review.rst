@@ -261,8 +261,8 @@ Mutants left by the sign-off
 The mutant check of the sign-off before release 1.0 left six mutants alive at
 each level. A mutant of the top sits in one instance, while a mutant of the
 partition sits in its module and so acts in all eight partitions at once. The
-testbench now catches six of the twelve, and the unit testbenches catch two
-more that no input at the ports can reach. For each of the others the table
+testbench now catches six of the twelve, and the unit testbenches catch three
+more that no test at the ports shows. For each of the others the table
 gives the reason why no test at the ports shows it, and where the change
 cannot show at the ports under the rules of the Takahe-LPM interface, the
 argument for that. The last column is the verdict of the mutant check in the
@@ -320,17 +320,27 @@ of 20 at the partition (28 and 16 before).
    * - top
      - 98
      - Stage 4 loads its exit register only while the exit queue has room
-     - No test found. The exits leave in the same order on the same clocks.
-       Only the release of a stage slot moves one clock later, when the exit
-       register is empty while the queue of ring exits is full. Under a steady
-       load the register refills from the waiting slots as soon as the queue
-       takes its lookup, so it is seldom empty at that point. No run made the
-       later release visible at a port: neither the rotated traffic on the
-       scan clock nor the shared exit link of ``test=saturate``, which keeps
-       the queue of ring exits of stage 4 full behind an exit link that is
-       granted about once in eight clocks. With the change that run passes
+     - No test at the ports found. The exits leave in the same order on the
+       same clocks. Only the release of a stage slot moves later, when the
+       exit register is empty while the queue of ring exits is full. Under a
+       steady load the register refills from the waiting slots as soon as the
+       queue takes its lookup, so it is seldom empty at that point. No run
+       made the later release visible at a port: neither the rotated traffic
+       on the scan clock nor the shared exit link of ``test=saturate``, which
+       keeps the queue of ring exits of stage 4 full behind an exit link that
+       is granted about once in eight clocks. With the change that run passes
        and returns the same number of results on every pipe in that load.
-     - survived
+       The unit testbench of the stage (``make unit``) checks the release
+       rule of the Stage slots section of the specification clock by clock.
+       It sends 400 single exits while the exit queue is full, 200 of them
+       into the last free slot of a full stage, then 120 segments of random
+       load, and compares the credits of every clock with a reference of the
+       slot and credit rules. Run on a copy of the RTL with this change, it
+       reported 3,075 errors: due exits were not offered while the queue was
+       full, the queue had room in 121 clocks in which the exit kept its
+       slot, and the credit of the freed slot came two clocks late or, after
+       a single clock of room, not at all.
+     - survived at the ports, caught by ``make unit``
    * - top
      - 106
      - Return FIFO of partition 1 shows its write pointer to the half side

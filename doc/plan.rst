@@ -269,6 +269,14 @@ can hold a lookup in any state (waiting for any bank, in its bank pipeline, or
 waiting for a lane or the exit), so every credited lookup has room even when
 all of them want one bank.
 
+The stage offers the lookups that end there to the exit queue one at a time,
+in the order in which they were evaluated, and offers the next one whether or
+not the queue has room. The offered lookup moves to the queue, and releases its
+slot, in the first clock in which the queue has room. A lookup sent east
+releases its slot in the clock before it appears on the east port. A released
+slot counts towards credits from the next clock, so its credit can be driven
+two clocks after the release.
+
 Credits to the west stage and to the crossbar count slots. A stage keeps at
 most 3 x ``RING_LANES`` (9) ring credits and 8 injection credits outstanding.
 A freed slot goes to ring credits first. An injection credit is issued only
