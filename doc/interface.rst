@@ -640,13 +640,14 @@ core reset leaves them as they are.
    * - 0x20
      - ``ERR_CAPTURE``
      - RO
-     - First error since the last clear. [31] valid, [29:28] kind (0 root
-       parity, 1 node parity, 2 corrected, 3 uncorrectable), [26:24] pipe,
-       [15:0] tag
+     - The held error (section Errors). [31] valid, [30] an error was
+       counted but not held, [29:28] kind (0 root parity, 1 node parity,
+       2 corrected, 3 uncorrectable), [26:24] pipe, [15:0] tag
    * - 0x24
      - ``ERR_CAPTURE_PTR``
      - RO
-     - [13:0] result pointer of a captured ECC error
+     - [13:0] result pointer of the held error, meaningful for the ECC
+       errors (kinds 2 and 3)
    * - 0x28
      - ``UPDATE_REJECTED``
      - RO
@@ -767,7 +768,13 @@ address or resource in the same clock, or states that the order is free.
      - The clear wins, and an event of the same clock is not counted.
    * - Error capture
      - Errors on several return links in one clock
-     - The error of the lowest pipe number is captured.
+     - A root parity, node parity or uncorrectable error is taken before a
+       corrected one, and the lowest pipe number first among those
+       (section Errors).
+   * - Error capture
+     - ``CONTROL[8]`` or the half reset against reported errors
+     - The clear wins. An error reported in the clock of the clear is
+       neither counted nor held.
    * - AXI slave
      - Read and write on one clock
      - The slave serves one access at a time. A read that arrives with or
@@ -805,3 +812,55 @@ Errors
 A lookup that ends with an error returns exactly one result and leaves the
 in-flight count of its pipe like any other. The stored word is not repaired.
 You must rewrite it through the update stream.
+
+Error capture
+-------------
+
+An error is reported to the registers with its result, in the core clock in
+which the result table returns that result towards its pipe, so each pipe
+reports at most one error in a clock. Every reported error is counted, and
+``ERR_CAPTURE`` holds one of them. Root parity, node parity and
+uncorrectable errors (kinds 0, 1 and 3) are severe, because the word must be
+rewritten, while a corrected error (kind 2) needs no action. In each core
+clock the capture is updated as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Capture before the clock
+     - Errors reported in the clock
+     - Capture after the clock
+   * - Empty
+     - One or more
+     - The severe error of the lowest pipe, or, with no severe error, the
+       corrected error of the lowest pipe
+   * - Corrected error
+     - At least one severe error
+     - The severe error of the lowest pipe
+   * - Corrected error
+     - Only corrected errors
+     - Unchanged
+   * - Severe error
+     - Any
+     - Unchanged
+   * - Any
+     - None
+     - Unchanged
+
+``ERR_CAPTURE_PTR`` always belongs to the error that ``ERR_CAPTURE`` holds.
+Bit 30 of ``ERR_CAPTURE`` is set once more than one error has been counted
+since the last clear. It is set at the end of a clock in which an error is
+reported while the capture already holds one, or in which two or more errors
+are reported. Each error that is counted but no longer held, a corrected error
+that a severe one replaced included, is thus flagged, and the counters give
+how many there were.
+
+The half reset and ``CONTROL[8]`` clear the capture, bit 30 and every
+counter in one core clock, the clock in which the write to ``CONTROL`` is
+served or any clock of the half reset. An error reported in that clock is
+neither counted nor held, and one reported in the clock before it is counted
+and captured and then cleared with the rest. A read served in the first clock
+after the clear therefore returns 0 from ``ERR_CAPTURE``,
+``ERR_CAPTURE_PTR`` and every error counter, and errors reported from that
+clock on are counted and captured by the rules above.
