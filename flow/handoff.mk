@@ -17,10 +17,13 @@ handoff_files = $(call handoff_timing_files,$(1)) $(call handoff_sdc_files,$(1))
 # Stamps, logs and the read-back's parts stay in the level's build folder, apart from the
 # views. The top's views are written with the routed partition views that its layout was
 # made with, and read back with the partition's hand-off views.
+# Release 1.2 hands off the top as changed by its ECO, and the partition as released.
+handoff_checkpoint.lpm_partition := final
+handoff_checkpoint.takahe_lpm := change
 handoff_work = $(BUILD)/$(1)/handoff
-handoff_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) HANDOFF_DIR=$(HANDOFF)/$(1) \
+handoff_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) HANDOFF_DIR=$(HANDOFF)/$(1) CHECKPOINT=$(handoff_checkpoint.$(1)) \
   PARTITION_LEF=$(PARTITION_VIEWS)/lpm_partition.lef PARTITION_LIB=$(PARTITION_VIEWS)/lpm_partition_ss.lib
-readback_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) HANDOFF_DIR=$(HANDOFF)/$(1) READBACK_DIR=$(call handoff_work,$(1))/readback SDC_HELPER=$(SDC_HELPER) \
+readback_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) HANDOFF_DIR=$(HANDOFF)/$(1) CHECKPOINT=$(handoff_checkpoint.$(1)) READBACK_DIR=$(call handoff_work,$(1))/readback SDC_HELPER=$(SDC_HELPER) \
   PARTITION_LEF=$(HANDOFF)/lpm_partition/lpm_partition.lef PARTITION_LIB=$(HANDOFF)/lpm_partition/lpm_partition_ss.lib
 
 # Run one hand-off session with its own log, and show the log's end if it fails
@@ -34,7 +37,7 @@ define handoff_level
 # Timing views, abstract, netlists and parasitics, one session for each corner
 # Each corner's timing view is written alone, because with several corners loaded the fast
 # view takes the slow clock-to-output.
-$(call handoff_work,$(1))/views.inputs: $(BUILD)/$(1)/final.odb flow/handoff_views.tcl flow/setup.tcl constraints/$(1).func.sdc $(2) FORCE
+$(call handoff_work,$(1))/views.inputs: $(BUILD)/$(1)/$(handoff_checkpoint.$(1)).odb flow/handoff_views.tcl flow/setup.tcl constraints/$(1).func.sdc $(2) FORCE
 	$$(stamp)
 $(call handoff_timing_files,$(1)) &: $(call handoff_work,$(1))/views.inputs
 	@mkdir -p $(HANDOFF)/$(1)
@@ -43,7 +46,7 @@ $(call handoff_timing_files,$(1)) &: $(call handoff_work,$(1))/views.inputs
 	  TIMING_VIEW=1 CORNER=$(corner) $(call layout,flow/handoff_views.tcl),$(call handoff_work,$(1))/views_$(corner).log);)
 
 # Constraints of each mode, read at all three corners
-$(call handoff_work,$(1))/sdc.inputs: $(BUILD)/$(1)/final.odb flow/handoff_sdc.tcl flow/corners.tcl $(HANDOFF_MODES:%=constraints/$(1).%.sdc) $(SDC_HELPER) $(2) FORCE
+$(call handoff_work,$(1))/sdc.inputs: $(BUILD)/$(1)/$(handoff_checkpoint.$(1)).odb flow/handoff_sdc.tcl flow/corners.tcl $(HANDOFF_MODES:%=constraints/$(1).%.sdc) $(SDC_HELPER) $(2) FORCE
 	$$(stamp)
 $(call handoff_sdc_files,$(1)) &: $(call handoff_work,$(1))/sdc.inputs
 	@mkdir -p $(HANDOFF)/$(1)
@@ -52,18 +55,18 @@ $(call handoff_sdc_files,$(1)) &: $(call handoff_work,$(1))/sdc.inputs
 	  MODE=$(mode) $(call layout,flow/handoff_sdc.tcl),$(call handoff_work,$(1))/sdc_$(mode).log);)
 
 # GDS
-$(call handoff_work,$(1))/gds.inputs: $(BUILD)/$(1)/final.gds flow/handoff_gds.py $(3) FORCE
+$(call handoff_work,$(1))/gds.inputs: $(BUILD)/$(1)/$(handoff_checkpoint.$(1)).gds flow/handoff_gds.py $(3) FORCE
 	$$(stamp)
 $(HANDOFF)/$(1)/$(1).gds: $(call handoff_work,$(1))/gds.inputs
 	@mkdir -p $(HANDOFF)/$(1)
 	@echo "hand-off GDS of $(1)"
-	@$(call handoff_session,$(PYTHON_EXE) flow/handoff_gds.py --level $(1) --gds $(BUILD)/$(1)/final.gds \
+	@$(call handoff_session,$(PYTHON_EXE) flow/handoff_gds.py --level $(1) --gds $(BUILD)/$(1)/$(handoff_checkpoint.$(1)).gds \
 	  $(if $(3),--partition-gds $(3)) --out $(HANDOFF)/$(1)/$(1).gds,$(call handoff_work,$(1))/gds.log)
 
 # Read-back of every view in fresh sessions
 # The top's timing view is also held to the routed top at its ports, at each corner.
 $(call handoff_work,$(1))/readback.inputs: $(call handoff_files,$(1)) $(if $(2),$(call handoff_files,lpm_partition) flow/handoff_compare.tcl) \
-  $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def flow/handoff_readback.tcl flow/handoff_gds.py flow/setup.tcl $(SDC_HELPER) FORCE
+  $(BUILD)/$(1)/$(handoff_checkpoint.$(1)).odb $(BUILD)/$(1)/$(handoff_checkpoint.$(1)).def flow/handoff_readback.tcl flow/handoff_gds.py flow/setup.tcl $(SDC_HELPER) FORCE
 	$$(stamp)
 $(HANDOFF)/$(1)/readback.rpt: $(call handoff_work,$(1))/readback.inputs
 	@rm -rf $(call handoff_work,$(1))/readback $(HANDOFF)/$(1)/readback.rpt

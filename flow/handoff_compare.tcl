@@ -64,7 +64,7 @@ if {$side eq "routed"} {
 
   # Read the routed top as its timing view was written
   source flow/setup.tcl
-  read_db $::env(BUILD_DIR)/final.odb
+  read_db $::env(BUILD_DIR)/$::env(CHECKPOINT).odb
   read_spef $out/takahe_lpm_$name.spef
   set ::clock_tree_built 1
   read_sdc $::env(SDC)

@@ -24,7 +24,7 @@ switch $session {
   layout {
 
     # Read the abstract beside the routed database
-    read_db $::env(BUILD_DIR)/final.odb
+    read_db $::env(BUILD_DIR)/$::env(CHECKPOINT).odb
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     read_lef $out/$level.lef
@@ -86,7 +86,7 @@ switch $session {
     # Compare the obstructions with the layers that the layout routes on
     set obstructed [lsort -unique [lmap box [$master getObstructions] {[$box getTechLayer] getName}]]
     record "obstructions on $obstructed"
-    set routed [lsort -unique [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER) M[0-9]+} [exec grep -o -E {(ROUTED|NEW|FIXED|COVER) M[0-9]+} $::env(BUILD_DIR)/final.def | sort -u]]]
+    set routed [lsort -unique [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER) M[0-9]+} [exec grep -o -E {(ROUTED|NEW|FIXED|COVER) M[0-9]+} $::env(BUILD_DIR)/$::env(CHECKPOINT).def | sort -u]]]
     set routed [lsort -unique [lmap word $routed {lindex $word 1}]]
     record "layers with wires in the layout: $routed"
     foreach layer $routed {

@@ -3,7 +3,7 @@
 source flow/corners.tcl
 set level $::env(DESIGN)
 set mode $::env(MODE)
-read_db $::env(BUILD_DIR)/final.odb
+read_db $::env(BUILD_DIR)/$::env(CHECKPOINT).odb
 source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 

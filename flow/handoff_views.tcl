@@ -4,7 +4,7 @@ source flow/setup.tcl
 set level $::env(DESIGN)
 set out $::env(HANDOFF_DIR)
 set name [string tolower $corner]
-read_db $::env(BUILD_DIR)/final.odb
+read_db $::env(BUILD_DIR)/$::env(CHECKPOINT).odb
 source $platform/setRC.tcl
 
 # Extract the routed wires with their couplings

@@ -4,14 +4,19 @@ SIGNOFF_CORES ?= 4
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff $(addprefix signoff/,$(LEVELS)) own_checks check/takahe_lpm
+SIGNOFF_CONFIGS := $(LEVELS) takahe_lpm_eco
 
-# Every level to GDS, the sign-off command at each level, the own checks and the hand-off views
-# The top's sign-off reads the partition's report, so the partition goes first.
+.PHONY: signoff $(addprefix signoff/,$(SIGNOFF_CONFIGS)) own_checks check/takahe_lpm
+
+# Every level to GDS, the ECO of release 1.2, the sign-off command on each configuration, the own
+# checks and the hand-off views
+# The tops' sign-offs read the partition's report, so the partition goes first. The released
+# top and the changed top are then signed off side by side.
 signoff:
-	@$(MAKE) --no-print-directory -k signoff/takahe_lpm own_checks handoff; \
+	@$(MAKE) --no-print-directory -k -j 2 signoff/takahe_lpm signoff/takahe_lpm_eco; \
 	  status=$$?; \
-	  for level in $(LEVELS); do tail -1 $(BUILD)/signoff/$$level/verdict.txt 2>/dev/null || echo "$$level: no verdict"; done; \
+	  $(MAKE) --no-print-directory -k own_checks eco/checks handoff || status=1; \
+	  for config in $(SIGNOFF_CONFIGS); do tail -1 $(BUILD)/signoff/$$config/verdict.txt 2>/dev/null || echo "$$config: no verdict"; done; \
 	  test $$status -eq 0
 
 signoff/lpm_partition: lpm_partition/finish lpm_partition/views
@@ -25,6 +30,12 @@ signoff/takahe_lpm: takahe_lpm/finish signoff/lpm_partition
 	@echo "sign-off of takahe_lpm"
 	@signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/takahe_lpm.toml > $(BUILD)/signoff/takahe_lpm.log 2>&1; \
 	  status=$$?; tail -1 $(BUILD)/signoff/takahe_lpm.log | tee $(BUILD)/signoff/takahe_lpm/verdict.txt; test $$status -eq 0
+
+signoff/takahe_lpm_eco: eco eco/sources signoff/lpm_partition
+	@mkdir -p $(BUILD)/signoff/takahe_lpm_eco
+	@echo "sign-off of takahe_lpm_eco"
+	@signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/takahe_lpm_eco.toml > $(BUILD)/signoff/takahe_lpm_eco.log 2>&1; \
+	  status=$$?; tail -1 $(BUILD)/signoff/takahe_lpm_eco.log | tee $(BUILD)/signoff/takahe_lpm_eco/verdict.txt; test $$status -eq 0
 
 # Own checks on the final layouts
 own_checks: takahe_lpm/finish lpm_partition/finish
