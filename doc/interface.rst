@@ -856,11 +856,16 @@ are reported. Each error that is counted but no longer held, a corrected error
 that a severe one replaced included, is thus flagged, and the counters give
 how many there were.
 
-The half reset and ``CONTROL[8]`` clear the capture, bit 30 and every
-counter in one core clock, the clock in which the write to ``CONTROL`` is
-served or any clock of the half reset. An error reported in that clock is
-neither counted nor held, and one reported in the clock before it is counted
-and captured and then cleared with the rest. A read served in the first clock
-after the clear therefore returns 0 from ``ERR_CAPTURE``,
-``ERR_CAPTURE_PTR`` and every error counter, and errors reported from that
-clock on are counted and captured by the rules above.
+A reported error shows in the capture from the next core clock, and in its
+counter one clock later. The half reset and ``CONTROL[8]`` clear the capture,
+bit 30 and every counter in one core clock, the clock in which the write to
+``CONTROL`` is served or any clock of the half reset. An error reported in
+that clock is neither counted nor held, and one reported in the clock before
+it is cleared with the rest. The first clock after the clear starts from an
+empty capture, bit 30 at 0 and every counter at 0, and errors reported from
+that clock on are counted and captured by the rules above. Reads are served
+on every other core clock, so the first read after a write to ``CONTROL[8]``
+is served two clocks after the clear at the earliest. Such a read returns 0
+from every error counter, and 0 from ``ERR_CAPTURE`` and ``ERR_CAPTURE_PTR``
+unless errors were reported in the clock between, which then show in the
+capture and bit 30 by the rules above.
