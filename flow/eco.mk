@@ -96,3 +96,8 @@ eco/check: $(BUILD)/takahe_lpm/change.odb
 .PHONY: eco/except
 eco/except: $(BUILD)/takahe_lpm/change.odb
 	$(PYTHON_EXE) scripts/eco_except.py --cells $(BUILD)/takahe_lpm/change_cells.txt --registers $(ECO)/cones.tcl --config signoff/takahe_lpm_eco.toml
+
+# Picture of the change: kept cells grey, added red, removed blue
+runs/takahe_lpm_change_cells.png: $(BUILD)/takahe_lpm/change.def $(BUILD)/takahe_lpm/final.def scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --start $(BUILD)/takahe_lpm/final.def --changed $(BUILD)/takahe_lpm/change.def \
+	  --cells $(BUILD)/takahe_lpm/change_cells.txt --out $@

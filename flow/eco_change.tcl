@@ -150,7 +150,7 @@ foreach record $cone_nets {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered
     if {[$net getFirstOutput] ne "NULL"} {
-      $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+      $buffer setLocation {*}[lrange [[$net getFirstOutput] getAvgXY] 1 2]
     } else {
       $buffer setLocation {*}[[lindex [$net getBTerms] 0] getFirstPinLocation]
     }
@@ -209,8 +209,9 @@ while {[llength $dropped]} {
 set touched [lmap net [lsort -unique $touched] {expr {[catch {$net getName}] ? [continue] : $net}}]
 puts "eco: [llength $added] cells added, [llength $removed] removed"
 
-# Place each new cell at the mean of the cells it connects
-# Nets of many pins and clock nets do not pull. Start cells stay where they are.
+# Place each new cell at the mean of the pins it connects to
+# Nets of many pins and clock nets do not pull. Start cells stay where they are, and a buffer
+# of a start net's new loads starts at the net's driver pin.
 set center_x 0
 set center_y 0
 foreach record $cone_registers {
@@ -236,7 +237,7 @@ for {set round 0} {$round < 30} {incr round} {
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
       foreach other [$net getITerms] {
         if {[$other getInst] eq $inst} continue
-        set location [[$other getInst] getLocation]
+        set location [lrange [$other getAvgXY] 1 2]
         set sum_x [expr {$sum_x + [lindex $location 0]}]
         set sum_y [expr {$sum_y + [lindex $location 1]}]
         incr count
