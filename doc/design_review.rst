@@ -261,14 +261,16 @@ Mutants left by the sign-off
 The mutant check of the sign-off before release 1.0 left six mutants alive at
 each level. A mutant of the top sits in one instance, while a mutant of the
 partition sits in its module and so acts in all eight partitions at once. The
-testbench now catches six of the twelve, and the unit testbenches catch three
+testbench now catches seven of the twelve, and the unit testbenches catch three
 more that no test at the ports shows. For each of the others the table
 gives the reason why no test at the ports shows it, and where the change
 cannot show at the ports under the rules of the Takahe-LPM interface, the
-argument for that. The last column is the verdict of the mutant check in the
-release 1.1 sign-off of both levels, which catches 28 of 30 drawn mutants and
-19 of 20 control mutants at the top (26 and 18 before), and 29 of 30 and 18
-of 20 at the partition (28 and 16 before).
+argument for that. The last column is the verdict of the mutant check of the
+sign-off (its design, bench, coverage and mutant checks) on the testbench
+that checks the opening edges of the Resets section. It catches 28 of 30
+drawn mutants and 19 of 20 control mutants at the top, as in release 1.1
+(26 and 18 before release 1.0), and 29 of 30 and 19 of 20 at the partition
+(29 and 18 in release 1.1, 28 and 16 before release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -382,13 +384,13 @@ of 20 at the partition (28 and 16 before).
    * - partition
      - 102
      - The drain flag for the half side is set during the core reset
-     - No test at the ports can tell. In functional mode the clear of the
-       half side covers the flag. In scan mode every key port opens one scan
-       clock later after a reset that ends on one phase of the dividers. The
-       Resets section of the specification asks you to wait for ready and
-       gives no opening time, and every pipe still opens on the same scan
-       clock as the others, so no stated bound is broken.
-     - survived
+     - ``test=scan``, resets on the scan clock. The Resets section of the
+       specification now gives the edge on which each port opens. After a
+       core reset in scan mode that the dividers' count reaches on an odd
+       value, every key port must open on scan edge 7 after the reference
+       edge. With the change the flag holds the ports until edge 8. In
+       functional mode the clear of the half side still covers the flag.
+     - caught
    * - partition
      - 108
      - The exit queue forgets that its last exit was a root exit after a
@@ -402,3 +404,39 @@ of 20 at the partition (28 and 16 before).
        allows. With the change every such credit goes to a root exit, and
        pipe 7 breaks the bound within about 200 clocks of the load.
      - caught
+
+Open findings of the reset tests
+================================
+
+The tests of the opening edges in the Resets section of the specification
+found three points that the RTL of release 1.1 leaves open. Release 1.2
+changes only the error capture, so they stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Finding
+     - What was seen
+   * - AXI4-Lite in scan mode
+     - The control block takes a request from the AXI4-Lite slave only in a
+       core clock with ``half_phase`` set. In scan mode with ``scan_en`` low
+       the half clock is ``scan_clk``, so a request lasts one scan clock and
+       one issued in a clock without ``half_phase`` is never taken. The slave
+       then stays busy until the next reset. A simulation of the RTL showed
+       it. This breaks the sentence of the Modes and scan section that the
+       block works as in functional mode, and the bench's scan-mode resets
+       check the opening edges without a transfer for that reason.
+   * - Opening edges in RTL simulation
+     - After a core reset, the top's copy of the reset changes on edge 4.
+       When that edge is also a half edge or an update edge, the RTL
+       simulation, which has no clock delays, shows the change to the
+       half-clock register of the control block or to the update-clock
+       register of the update FIFO on the same edge, where the chip shows it
+       one port clock later. The Resets section gives both figures, and the
+       bench checks the simulated ones.
+   * - Scan-mode keys
+     - In a draft of the scan-mode test that streamed keys from the start of
+       each reset, the first key that each pipe accepted returned no result
+       within 1,000 scan clocks, in every round. The cause was not found and
+       may lie in that draft of the bench, which is not kept.

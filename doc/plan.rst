@@ -741,8 +741,86 @@ twice the 12 clocks of the longest path above.
      - core or update reset
 
 The ready outputs stay low after a reset input is released for as long as
-the release takes through the synchronizer and the distribution pipeline, so
-you must wait for ready before the first transfer.
+the release takes through the synchronizer and the distribution pipeline.
+You must still wait for ready before the first transfer, but each port opens
+on an exact edge. The count starts at the reference edge, the first rising
+``core_clk`` edge that samples the released input high, and ends at the edge
+that takes the first transfer. Ready is low on the port's own clock edge
+before that one. Where the count depends on the phase, *p* is the value of
+``clk_phase`` that the reference edge samples. The half clock rises on the
+edges that sample an even ``clk_phase``, and the update clock on those that
+sample 1. The table gives the count in core clocks from the reference edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Release
+     - ``pipeN_key_ready``
+     - AXI4-Lite readies
+     - ``upd_ready``
+   * - ``core_rst_n``
+     - 10 if *p* is even, else 9
+     - 8 if *p* is even, else 9
+     - 12 after the first update edge at or after the reference edge
+   * - ``half_rst_n``
+     - 10 after the first half edge at or after the reference edge
+     - 6 after that half edge
+     - stays open
+   * - ``update_rst_n``
+     - stays open
+     - stays open
+     - 12 after the first update edge at or after the reference edge
+   * - ``core_rst_n`` in scan mode
+     - 8 if *p* is even, else 7
+     - 7
+     - 7
+   * - ``half_rst_n`` alone in scan mode
+     - 8
+     - 3
+     - stays open
+   * - ``update_rst_n`` in scan mode
+     - stays open
+     - stays open
+     - 3
+
+The figures follow from the depths above. The core reset leaves the
+synchronizer and the distribution pipeline on edge 3 and the partition's
+input register on edge 4. The partition passes the clear to its half side
+through a register that changes only between half edges and a half-clock
+register, and the ready register and the transfer then take one half edge
+each. The top's own copy of the core reset also changes on edge 4. The
+AXI4-Lite slave takes it on a half edge and raises ready on the next, and the
+update FIFO takes it on an update edge and raises ready on the next. The half
+reset takes two half clocks through its synchronizer and the same three core
+clocks to the partitions, and its drain flag clears one core clock after the
+partition's half-domain clear. The update reset takes two update clocks
+through its synchronizer, one to raise ready and one more to the transfer.
+
+A key port opens on its edge after a half reset only if none of the pipe's
+lookups is in flight at the release. Otherwise it stays closed until the
+last of them has returned. When several resets are released, on one edge or
+on different edges, each port opens on the latest of the edges that the
+releases give it. In scan mode the core reset clears the drain flag, so core
+and half resets released on one edge open the key ports as the core reset
+alone does.
+
+In scan mode the reference edge and every count are ``scan_clk`` edges, and
+``clk_phase`` is not read. The dividers count on from their state after the last ``core_clk``
+edge, one step per scan clock, so *p* is the ``clk_phase`` that the last
+``core_clk`` edge sampled plus the number of scan clock edges from then up to
+and including the reference edge. Every scan clock edge is a half and update
+edge, so the counts are shorter than in functional mode.
+
+These figures come from RTL simulation (the reset runs and ``test=scan`` of
+the testbench). Two of them depend on how the simulator orders a register on
+a divided clock after the register that it samples. The top's copy of the
+core reset changes on edge 4, and when that edge is also a half edge (*p*
+even) or an update edge (*p* = 1), the half-clock register in the control
+block or the update-clock register in the update FIFO sees the change on that
+same edge in simulation. On the chip it sees it one port clock later, so the
+AXI4-Lite readies open on edge 10, not 8, and ``upd_ready`` on edge 16, not
+12, in those two cases.
 
 Modes and scan
 ==============

@@ -426,7 +426,7 @@ module takahe_lpm_tb;
     $display("bench: core clock %0d: reset core %0d half %0d update %0d for %0d core clocks",
              cycle, core, half, update, length);
     wait_cycles(length);
-    release_resets(core, half, update);
+    release_planned(core, half, update);
   endtask
 
   // Case data
@@ -2135,6 +2135,169 @@ module takahe_lpm_tb;
     end
   endtask
 
+  // Port opening after a reset
+  // Every port that a reset closes takes its first transfer on an exact edge,
+  // counted from the reference edge that first samples the reset input high.
+  // The edges are those of the Resets section of the specification. In
+  // functional mode each run offers a transfer on every port before that edge.
+  int key_open_edge = 0;
+  int axi_open_edge = 0;
+  int update_open_edge = 0;
+  int open_reference = 0;
+  int open_phase = 0;
+
+  // A half reset holds the key ports closed until the lookups taken before it
+  // have returned, so the key opening is exact only from idle pipes.
+  bit keys_draining = 1'b0;
+
+  function automatic void clear_opening();
+    key_open_edge = 0;
+    axi_open_edge = 0;
+    update_open_edge = 0;
+  endfunction
+
+  function automatic int later(input int first, input int second);
+    return first > second ? first : second;
+  endfunction
+
+  // Work out the opening edges of one release
+  // In scan mode the phase is the count that the dividers carried on from the
+  // last core edge, one step per scan clock.
+  function automatic void plan_opening(input bit core, input bit half, input bit update, input int reference,
+                                       input int phase, input bit scan);
+    int half_start;
+    int update_start;
+    bit half_edge;
+    half_edge = phase % 2 == 0;
+    half_start = reference + (half_edge ? 0 : 1);
+    update_start = reference + (5 - phase) % 4;
+    open_reference = reference;
+    open_phase = phase;
+    if (scan) begin
+      if (core) begin
+        key_open_edge = later(key_open_edge, reference + (half_edge ? 8 : 7));
+        axi_open_edge = later(axi_open_edge, reference + 7);
+        update_open_edge = later(update_open_edge, reference + 7);
+      end
+      // The drain flag of a half reset alone holds the key ports one clock more
+      if (half && !core) begin
+        key_open_edge = later(key_open_edge, reference + 8);
+      end
+      if (half) begin
+        axi_open_edge = later(axi_open_edge, reference + 3);
+      end
+      if (update) begin
+        update_open_edge = later(update_open_edge, reference + 3);
+      end
+    end else begin
+      if (core) begin
+        key_open_edge = later(key_open_edge, reference + (half_edge ? 10 : 9));
+        axi_open_edge = later(axi_open_edge, reference + (half_edge ? 8 : 9));
+        update_open_edge = later(update_open_edge, update_start + 12);
+      end
+      if (half) begin
+        key_open_edge = later(key_open_edge, half_start + 10);
+        axi_open_edge = later(axi_open_edge, half_start + 6);
+      end
+      if (update) begin
+        update_open_edge = later(update_open_edge, update_start + 12);
+      end
+    end
+  endfunction
+
+  // Release resets and plan the opening
+  // A fence replaces the update word on offer while the update port is closed,
+  // so the first word after the reset shows in FENCE_COUNT and the epoch.
+  task automatic release_planned(input bit core, input bit half, input bit update);
+    int reference;
+    if (update_in_reset()) begin
+      update_queue.push_front({CMD_FENCE, 92'h0});
+      update_taken = 1'b1;
+    end
+    reference = cycle + 1;
+    release_resets(core, half, update);
+    @(posedge core_clk);
+    plan_opening(core, half, update, reference, int'(clk_phase), 1'b0);
+  endtask
+
+  // Check that each closed port opens on its edge with a transfer on offer
+  task automatic check_opening(input bit keys_closed, input bit axi_closed, input bit update_closed);
+    int last;
+    int edge_number;
+    int phase;
+    bit open;
+    last = later(keys_closed ? key_open_edge : 0, later(axi_closed ? axi_open_edge : 0,
+                                                         update_closed ? update_open_edge : 0));
+    do begin
+      @(negedge core_clk);
+      edge_number = cycle + 1;
+      phase = (open_phase + edge_number - open_reference) % 4;
+      if (keys_closed && phase % 2 == 0 && edge_number <= key_open_edge) begin
+        open = edge_number == key_open_edge;
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+          if (open && keys_draining) begin
+            continue;
+          end
+          if (key_ready[pipe] !== open) begin
+            miss($sformatf("pipe %0d: key ready %b on edge %0d after the reference edge, opening on edge %0d",
+                           pipe, key_ready[pipe], edge_number - open_reference, key_open_edge - open_reference));
+          end else if (open && !key_valid[pipe]) begin
+            miss($sformatf("pipe %0d: no key on offer at the opening", pipe));
+          end
+        end
+      end
+      if (axi_closed && phase % 2 == 0 && edge_number <= axi_open_edge) begin
+        open = edge_number == axi_open_edge;
+        if ({axi_awready, axi_wready, axi_arready} !== {3{open}}) begin
+          miss($sformatf("AXI readies %b%b%b on edge %0d after the reference edge, opening on edge %0d",
+                         axi_awready, axi_wready, axi_arready, edge_number - open_reference,
+                         axi_open_edge - open_reference));
+        end
+      end
+      if (update_closed && phase == 1 && edge_number <= update_open_edge) begin
+        open = edge_number == update_open_edge;
+        if (upd_ready !== open) begin
+          miss($sformatf("update ready %b on edge %0d after the reference edge, opening on edge %0d",
+                         upd_ready, edge_number - open_reference, update_open_edge - open_reference));
+        end else if (open && !upd_valid) begin
+          miss("no update word on offer at the opening");
+        end
+      end
+    end while (edge_number < last);
+    $display("bench: core clock %0d: opened on edges %0d (keys), %0d (AXI), %0d (update) after the reference edge",
+             cycle, keys_closed ? key_open_edge - open_reference : -1, axi_closed ? axi_open_edge - open_reference : -1,
+             update_closed ? update_open_edge - open_reference : -1);
+  endtask
+
+  // Write and read on the AXI opening edge
+  task automatic open_axi();
+    logic [31:0] data;
+    fork
+      axi_write(REG_ID, $urandom, RESP_OKAY);
+      axi_read(REG_ID, data, RESP_OKAY);
+    join
+    if (data !== ID_VALUE) begin
+      miss($sformatf("ID read on the opening edge returned %08h", data));
+    end
+    if (axi_write_edge != axi_open_edge || axi_read_edge != axi_open_edge) begin
+      miss($sformatf("AXI write taken on edge %0d and read on edge %0d, opening on edge %0d",
+                     axi_write_edge - open_reference, axi_read_edge - open_reference, axi_open_edge - open_reference));
+    end
+  endtask
+
+  // Check the opening after the last release
+  task automatic check_reset_opening(input bit core, input bit half, input bit update);
+    fork
+      check_opening(core || half, core || half, core || update);
+      if (core || half) begin
+        open_axi();
+      end
+    join
+    if (core || update) begin
+      wait_fences();
+    end
+  endtask
+
   // One reset alone
   task automatic run_reset_alone(input int kind);
     logic [31:0] status;
@@ -2148,9 +2311,12 @@ module takahe_lpm_tb;
     for (int round = 0; round < 3; round++) begin
       feed_repeat_words(200);
       wait_cycles(400 + 37 * round);
+      clear_opening();
+      keys_draining = half;
       pulse_resets(core, half, update, round == 0 ? 45 : RESET_CYCLES);
 
-      // Access right after the reset
+      // Access on the opening edges
+      check_reset_opening(core, half, update);
       expect_register(REG_ID, ID_VALUE, "ID after the reset");
       expect_register(REG_FENCE_COUNT, 32'(fences_sent), "FENCE_COUNT after the reset");
       axi_read(REG_STATUS, status, RESP_OKAY);
@@ -2175,27 +2341,29 @@ module takahe_lpm_tb;
       @(negedge core_clk);
       assert_resets(1'b1, 1'b1, round != 3);
       $display("bench: core clock %0d: resets together, order %0d", cycle, round);
+      clear_opening();
       wait_cycles(RESET_CYCLES);
       case (round)
-        0: release_resets(1'b1, 1'b1, 1'b1);
+        0: release_planned(1'b1, 1'b1, 1'b1);
         1: begin
-          release_resets(1'b0, 1'b0, 1'b1);
+          release_planned(1'b0, 1'b0, 1'b1);
           wait_cycles(3);
-          release_resets(1'b0, 1'b1, 1'b0);
+          release_planned(1'b0, 1'b1, 1'b0);
           wait_cycles(5);
-          release_resets(1'b1, 1'b0, 1'b0);
+          release_planned(1'b1, 1'b0, 1'b0);
         end
         2: begin
-          release_resets(1'b1, 1'b0, 1'b0);
+          release_planned(1'b1, 1'b0, 1'b0);
           wait_cycles(1);
-          release_resets(1'b0, 1'b1, 1'b1);
+          release_planned(1'b0, 1'b1, 1'b1);
         end
         default: begin
-          release_resets(1'b0, 1'b1, 1'b0);
+          release_planned(1'b0, 1'b1, 1'b0);
           wait_cycles(2);
-          release_resets(1'b1, 1'b0, 1'b0);
+          release_planned(1'b1, 1'b0, 1'b0);
         end
       endcase
+      check_reset_opening(1'b1, 1'b1, round != 3);
       expect_register(REG_ID, ID_VALUE, "ID after the resets");
       check_read_back_cleared();
     end
@@ -2210,11 +2378,22 @@ module takahe_lpm_tb;
       for (int offset = 0; offset < 4; offset++) begin
         feed_repeat_words(60);
         wait_cycles(150);
+
+        // Empty the pipes before a half reset, and offer keys again once it is in effect
+        if (kind == RESET_HALF) begin
+          drain("before the half reset");
+        end
         do @(negedge core_clk); while (clk_phase != 2'(offset));
         assert_resets(kind == RESET_CORE, kind == RESET_HALF, kind == RESET_UPDATE);
         $display("bench: core clock %0d: reset %0d from phase %0d", cycle, kind, offset);
-        wait_cycles(RESET_CYCLES);
-        release_resets(kind == RESET_CORE, kind == RESET_HALF, kind == RESET_UPDATE);
+        clear_opening();
+        wait_cycles(RESET_EFFECT_CYCLES);
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+          offer_percent[pipe] = 100;
+        end
+        wait_cycles(RESET_CYCLES - RESET_EFFECT_CYCLES);
+        release_planned(kind == RESET_CORE, kind == RESET_HALF, kind == RESET_UPDATE);
+        check_reset_opening(kind == RESET_CORE, kind == RESET_HALF, kind == RESET_UPDATE);
       end
     end
     wait_cycles(300);
@@ -2230,6 +2409,8 @@ module takahe_lpm_tb;
   int scan_reset_start = 0;
   int scan_cycle = 0;
   int scan_progress [PIPES];
+  int scan_phase_base = 0;
+  int scan_cycle_base = 0;
 
   // Count scan edges
   always @(posedge scan_clk) begin
@@ -2389,6 +2570,48 @@ module takahe_lpm_tb;
     end
   endfunction
 
+  // Check the opening on the scan clock, where every edge is a port edge
+  // No transfer is offered here, because the control logic takes a request
+  // only while its half phase is high and a request lasts one scan clock.
+  task automatic check_scan_opening(input bit keys_closed, input bit axi_closed, input bit update_closed);
+    int edge_number;
+    int last;
+    bit open;
+    last = later(keys_closed ? key_open_edge : 0, later(axi_closed ? axi_open_edge : 0,
+                                                         update_closed ? update_open_edge : 0));
+    do begin
+      @(negedge scan_clk);
+      edge_number = scan_cycle + 1;
+      if (keys_closed && edge_number <= key_open_edge) begin
+        open = edge_number == key_open_edge;
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+          if (key_ready[pipe] !== open) begin
+            miss($sformatf("pipe %0d: key ready %b on scan edge %0d after the reference edge, opening on edge %0d",
+                           pipe, key_ready[pipe], edge_number - open_reference, key_open_edge - open_reference));
+          end
+        end
+      end
+      if (axi_closed && edge_number <= axi_open_edge) begin
+        open = edge_number == axi_open_edge;
+        if ({axi_awready, axi_wready, axi_arready} !== {3{open}}) begin
+          miss($sformatf("AXI readies %b%b%b on scan edge %0d after the reference edge, opening on edge %0d",
+                         axi_awready, axi_wready, axi_arready, edge_number - open_reference,
+                         axi_open_edge - open_reference));
+        end
+      end
+      if (update_closed && edge_number <= update_open_edge) begin
+        open = edge_number == update_open_edge;
+        if (upd_ready !== open) begin
+          miss($sformatf("update ready %b on scan edge %0d after the reference edge, opening on edge %0d",
+                         upd_ready, edge_number - open_reference, update_open_edge - open_reference));
+        end
+      end
+    end while (edge_number < last);
+    $display("bench: scan clock %0d: opened on scan edges %0d (keys), %0d (AXI), %0d (update) after the reference edge",
+             scan_cycle, keys_closed ? key_open_edge - open_reference : -1,
+             axi_closed ? axi_open_edge - open_reference : -1, update_closed ? update_open_edge - open_reference : -1);
+  endtask
+
   // Run lookups on the scan clock
   task automatic run_scan_capture(input int first, input int count);
     int waited;
@@ -2409,24 +2632,44 @@ module takahe_lpm_tb;
 
     // Reset on the scan clock
     // The dividers run free in scan mode, so two resets whose lengths differ
-    // by one scan clock end on both phases of the half-clock count.
-    for (int round = 0; round < 2; round++) begin
+    // by one scan clock end on both phases of the half-clock count. The count
+    // goes on from the value after the last core edge, one step per scan clock.
+    scan_phase_base = int'(clk_phase);
+    scan_cycle_base = scan_cycle;
+    for (int round = 0; round < 6; round++) begin
+      bit core;
+      bit half;
+      bit update;
+      core = round < 4;
+      half = round < 2 || round == 4;
+      update = round < 2 || round == 5;
+
       do @(negedge scan_clk); while (scan_cycle % 2 != 0);
-      core_rst_n = 1'b0;
-      half_rst_n = 1'b0;
-      update_rst_n = 1'b0;
-      scan_reset_on = 1'b1;
+      core_rst_n = !core;
+      half_rst_n = !half;
+      update_rst_n = !update;
+      scan_reset_on = core || half;
       scan_reset_start = scan_cycle;
-      $display("bench: scan mode with shift off, reset for %0d scan clocks", RESET_CYCLES + round);
-      repeat (RESET_CYCLES + round) @(negedge scan_clk);
+      $display("bench: scan mode with shift off, reset core %0d half %0d update %0d for %0d scan clocks",
+               core, half, update, RESET_CYCLES + round % 2);
+      repeat (RESET_CYCLES + round % 2) @(negedge scan_clk);
       core_rst_n = 1'b1;
       half_rst_n = 1'b1;
       update_rst_n = 1'b1;
       scan_reset_on = 1'b0;
-      discard_in_flight();
-      clear_counts();
-      epoch = 1'b0;
-      watch_opening(scan_cycle);
+      if (core || half) begin
+        discard_in_flight();
+      end
+      if (half) begin
+        clear_counts();
+      end
+      if (core) begin
+        epoch = 1'b0;
+        watch_opening(scan_cycle);
+      end
+      clear_opening();
+      plan_opening(core, half, update, scan_cycle + 1, (scan_phase_base + scan_cycle - scan_cycle_base) % 4, 1'b1);
+      check_scan_opening(core || half, core || half, core || update);
 
       // Wait for every pipe to open
       waited = 0;
