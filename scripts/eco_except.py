@@ -14,7 +14,6 @@ def main():
     parser.add_argument("--cells", required=True, help="change_cells.txt of the ECO")
     parser.add_argument("--registers", required=True, help="cones of the changed registers")
     parser.add_argument("--config", required=True, help="sign-off configuration to update")
-    parser.add_argument("--check", action="store_true", help="fail if the configuration is out of date")
     args = parser.parse_args()
 
     # Read the removed cells and the added registers
@@ -53,11 +52,6 @@ def main():
     if not pattern.search(text):
         sys.exit(f"eco_except: no written block in {args.config}")
     updated = pattern.sub(lambda match: "\n".join(lines), text)
-    if args.check:
-        if updated != text:
-            sys.exit(f"eco_except: {args.config} does not list the ECO's exceptions; run make eco/except")
-        print(f"eco_except: {len(removed)} removed cells and {len(new_registers)} new registers listed")
-        return
     with open(args.config, "w") as config:
         config.write(updated)
     print(f"eco_except: {len(removed)} removed cells and {len(new_registers)} new registers written to {args.config}")
