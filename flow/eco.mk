@@ -72,7 +72,7 @@ runs/takahe_lpm_change.png: $(BUILD)/takahe_lpm/change.def $(PARTITION_VIEWS)/lp
 # Own checks of the changed top
 # The partition's netlist and parasitics are those of the release, measured at its final stage.
 eco/checks: eco
-	@$(MAKE) --no-print-directory -k eco/measure eco/scan_shift eco/simulations eco/check
+	@$(MAKE) --no-print-directory -k eco/measure eco/scan_shift eco/simulations eco/check SCAN_STAGE=final
 eco/measure: $(BUILD)/measure/final/lpm_partition.v $(BUILD)/measure/final/lpm_partition.spef
 	@$(MAKE) --no-print-directory -k measure MEASURE_STAGE=change \
 	  PARTITION_NETLIST=$(BUILD)/measure/final/lpm_partition.v PARTITION_SPEF=$(BUILD)/measure/final/lpm_partition.spef
