@@ -11,9 +11,10 @@ SIGNOFF_CONFIGS := $(LEVELS) takahe_lpm_eco
 # Every level to GDS, the ECO of release 1.2, the sign-off command on each configuration, the own
 # checks and the hand-off views
 # The tops' sign-offs read the partition's report, so the partition goes first. The released
-# top and the changed top are then signed off side by side.
+# top and the changed top are signed off one after the other, because side by side the two
+# needed more memory than the machine's 47 GB, and the kernel stopped one of them.
 signoff:
-	@$(MAKE) --no-print-directory -k -j 2 signoff/takahe_lpm signoff/takahe_lpm_eco; \
+	@$(MAKE) --no-print-directory -k signoff/takahe_lpm signoff/takahe_lpm_eco; \
 	  status=$$?; \
 	  $(MAKE) --no-print-directory -k own_checks eco/checks handoff || status=1; \
 	  for config in $(SIGNOFF_CONFIGS); do tail -1 $(BUILD)/signoff/$$config/verdict.txt 2>/dev/null || echo "$$config: no verdict"; done; \
