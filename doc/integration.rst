@@ -14,8 +14,38 @@ notes add what the chip needs beyond them.
 Measured figures come from the release run of ``make signoff`` at commit
 ``e9baed8``, whose routed partition is run part-06 and whose routed top is run
 top-11. The release 1.1 run at ``cf7644b`` rebuilt the same layouts and hand-off
-views byte for byte. Each table names its run, in a column or in the sentence
-before it.
+views byte for byte. The release 1.2 run at ``32011f5`` rebuilt the same
+layouts byte for byte before it changed the top by its ECO (run top-14). Each table names its run, in a column or
+in the sentence before it.
+
+Changes in release 1.2
+======================
+
+Release 1.2 changes one register of the top, by an ECO on release 1.1's routed top.
+``ERR_CAPTURE`` now keeps the most severe error: a held corrected error gives way to the
+next root parity, node parity or uncorrectable error, and bit 30 flags errors that were
+counted but are not held (Takahe-LPM interface, section Errors). Control software that
+read bit 30 as 0, or took the capture for the first error since the clear, must follow
+the new rule.
+
+For the chip, only the top's views change:
+
+- The outline, the pins and their order, the supply grid, the partitions and the place
+  of every cell of release 1.1 stay as they were. The sign-off's frozen check compares
+  the changed top with release 1.1's and allows only the removed gates of the old logic
+  and the new register as a clock tree sink (run record ECO of the error capture).
+- The top's hand-off views come from the changed database. Its LEF is byte for byte
+  release 1.1's. Its timing views differ by up to 3.9 ps at SS and 1.7 ps at FF on any
+  arc, the largest at ``scan_in[33]`` and the AXI4-Lite inputs, where the router moved
+  neighbouring wires. Take the new views, netlists, parasitics and GDS together.
+- The partition's views are those of release 1.1, byte for byte.
+- Chain 34 holds 2,211 scan flops, one more, so the longest chain takes 2,211 scan
+  clocks to load.
+- The specification's Resets section now gives the edge on which each port opens after
+  each reset. You still wait for ready, as in section Resets below.
+
+The figures in the tables below remain those of release 1.1 unless a table names run
+top-14, the changed top.
 
 Outline and placement
 =====================
@@ -423,17 +453,22 @@ specification, section Modes and scan. The layout stitched these chains:
      - 2,209
      - A scan flop of the top, with no lockup latch
      - top-11
-   * - 33, 34 and 35
+   * - 33 and 35
      - 2,210
      - A scan flop of the top, with no lockup latch
      - top-11
+   * - 34
+     - 2,211
+     - A scan flop of the top, with no lockup latch
+     - top-14
 
 Chains 32 to 35 run through the top's core flops first, then its half and update
 flops. Where one of them passes from one clock tree to the next, a lockup latch
 ``DLLx1_ASAP7_75t_R`` on the launching flop's clock stands between the two flops,
 seven in all. These latches add no shift cycle. The scan shift simulation of the
-release run shifted through all 4 partition chains and all 36 chains of the top
-at these lengths with no mismatch. The longest chain takes 2,210 scan clocks to load. The lockup latches are open while ``scan_clk`` is low, so
+release 1.2 run shifted through all 4 partition chains and all 36 chains of the
+changed top at these lengths with no mismatch. The longest chain takes 2,211 scan
+clocks to load. The lockup latches are open while ``scan_clk`` is low, so
 chains 0 to 31 change their ``scan_out`` after the falling edge, half a scan
 period after chains 32 to 35, which change after the rising edge. If you join a
 chain of the block to a chip chain on another clock branch, put a lockup latch

@@ -19,3 +19,6 @@ part-06,e9baed8,lpm_partition,finish,12.9,0.0,7.2,21,0,10164,46288,54.4,"release
 top-11,e9baed8,takahe_lpm,finish,40.7,0.0,11.9,0,0,189453,56239,66,"release run in a fresh clone: long single-load wires widened in the ECO; SIGNOFF PASS with 29 checks (the top's step run again alone after the kernel killed it for want of memory), setup +45.7 ps and hold +9.5 ps; flat timing met in both modes",1306,16554
 part-07,cf7644b,lpm_partition,finish,12.9,0.0,7.2,21,0,10164,46288,54.4,"release 1.1 run in a fresh clone, one make signoff to exit status 0: layout byte for byte part-06's; SIGNOFF PASS with 28 checks, setup +17.6 ps and hold +2.0 ps; mutants 29 of 30 and 18 of 20",1185,6706
 top-12,cf7644b,takahe_lpm,finish,40.7,0.0,11.9,0,0,189453,56239,66,"release 1.1 run in a fresh clone, one make signoff to exit status 0: layout byte for byte top-11's; SIGNOFF PASS with 29 checks, setup +45.7 ps and hold +9.5 ps; flat timing met in both modes",1306,16554
+part-08,32011f5,lpm_partition,finish,12.9,0.0,7.2,21,0,10164,46288,54.4,"release 1.2 run in a fresh clone, one make signoff: layout byte for byte part-07's; SIGNOFF PASS with 28 checks, setup +17.6 ps and hold +2.0 ps; mutants 29 of 30 and 19 of 20",1185,6706
+top-13,32011f5,takahe_lpm,finish,40.7,0.0,11.9,0,0,189453,56239,66,"release 1.2 run: release 1.1's top rebuilt byte for byte (top-12); SIGNOFF PASS with 29 checks, setup +45.7 ps and hold +9.5 ps",1306,16554
+top-14,32011f5,takahe_lpm,change,28.5,0.0,12.9,0,0,189481,56586,66,"release 1.2 ECO on top-13: error capture cones of 38 registers, 576 cells added, 229 removed, none moved or resized, 1443 nets routed again; SIGNOFF PASS with 30 checks (frozen included), setup +37.8 ps and hold +9.4 ps; own checks passed",,

@@ -29,3 +29,19 @@ takahe_lpm,setup_slack_ns,0.045737
 takahe_lpm,synth_cells,39759
 takahe_lpm,timed_endpoints,54847
 takahe_lpm,wire_length_um,1.27735e+06
+takahe_lpm_eco,bench_accept_pct,81.9
+takahe_lpm_eco,bench_key_to_result_cycles,42
+takahe_lpm_eco,cell_area_um2,7922.35
+takahe_lpm_eco,core_area_um2,285150
+takahe_lpm_eco,die_area_um2,287467
+takahe_lpm_eco,excepted_endpoints,1664
+takahe_lpm_eco,exceptions,13
+takahe_lpm_eco,hold_slack_ns,0.009427
+takahe_lpm_eco,max_delays_ns,0.444
+takahe_lpm_eco,multicycles,3
+takahe_lpm_eco,period_ns,0.8889
+takahe_lpm_eco,power_mw,388.658
+takahe_lpm_eco,setup_slack_ns,0.0378
+takahe_lpm_eco,synth_cells,39997
+takahe_lpm_eco,timed_endpoints,54852
+takahe_lpm_eco,wire_length_um,1.28539e+06
