@@ -152,8 +152,10 @@ reset swept across an error with a read at the first clock that can serve one. O
    BENCH FAIL
 
 The misses show a held corrected error that is not replaced, bit 30 at 0, a pointer that
-does not follow the held error, and the wrong pipe taken on one clock. The half reset
-sweep passes on release 1.1 as well, because the capture's clear is unchanged.
+does not follow the held error, and the wrong pipe taken on one clock. The run reached
+the ``CONTROL[8]`` sweep, whose first steps missed bit 30, and stopped there at its limit,
+before the half reset sweep. That sweep checks only the clear, which the change leaves as
+it was, so it is not expected to fail on release 1.1; that was not run.
 
 The sign-off's mutant check of the ECO's configuration drew one mutant in the changed
 logic (``lpm_control.sv:346``, a constant in the clear of the capture), and the bench
