@@ -226,4 +226,6 @@ Continuous integration
 ``.ci/run`` passed in a fresh clone of ``32011f5`` with an empty ``HOME`` in 9 minutes
 57 seconds (597 s for ``make ci``), with the design, bench, coverage and mutant checks of
 the ECO's configuration on the patched RTL and bench (``bench_eco``, 597 s), beside those
-of both levels. At ``fc6004c`` it passed in 9 minutes 19 seconds.
+of both levels. At ``fc6004c`` it passed in 9 minutes 19 seconds, and at ``bea3de0``, which
+adds the records of this release, in 12 minutes 26 seconds, beside a sign-off run of the
+release bars on the changed top.
