@@ -31,7 +31,7 @@ include flow/handoff.mk
 # Own simulations
 include tests/simulations.mk
 
-# Functional ECO of release 1.2
+# Functional ECO on the routed top
 include flow/eco.mk
 
 # Levels and stages
@@ -172,7 +172,7 @@ runs/%_placed.png: $(BUILD)/%/place.def flow/image.tcl
 # Every step runs to its end, and a failed one fails the goal after the summary.
 CI := $(BUILD)/ci
 CI_JOBS ?= 4
-CI_STEPS := model unit $(addprefix bench_,$(LEVELS)) bench_eco place views equivalence $(addprefix early_,$(LEVELS)) check
+CI_STEPS := model unit $(addprefix bench_,$(LEVELS)) place views equivalence $(addprefix early_,$(LEVELS)) check
 .PHONY: $(addprefix ci/,$(CI_STEPS))
 
 ci:
@@ -209,11 +209,6 @@ ci/unit:
 CI_CHECKS := lock,design,bench,coverage,mutants
 $(addprefix ci/bench_,$(LEVELS)): ci/bench_%:
 	$(call ci_step,bench_$*,signoff run -j $(SIGNOFF_CORES) signoff/$*.toml --only $(CI_CHECKS) --out $(BUILD)/signoff-ci/$*)
-
-# The same checks of the ECO's configuration, on the patched RTL and bench
-ci/bench_eco:
-	+$(call ci_step,bench_eco,{ $(MAKE) --no-print-directory eco/sources && \
-	  signoff run -j $(SIGNOFF_CORES) signoff/takahe_lpm_eco.toml --only $(CI_CHECKS) --out $(BUILD)/signoff-ci/takahe_lpm_eco; })
 
 # Partition through placement, its views and the top's synthesis
 ci/place:

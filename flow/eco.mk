@@ -1,4 +1,10 @@
-# Functional ECO of release 1.2 on release 1.1's routed top
+# Functional ECO on the released top's routed database
+
+# The rules of release 1.2's ECO of the error capture, kept for the next change. That change
+# is now part of the RTL and the bench, so eco/ holds no patch, and its sign-off configuration
+# is retired: release 1.2's commit holds both. A next change puts its patches in eco/ (rtl.patch
+# for rtl/, bench.patch for tb/) and its configuration in signoff/takahe_lpm_eco.toml, then
+# runs make eco eco/checks and hands off with handoff_checkpoint.takahe_lpm=change.
 
 # Patched sources
 # The RTL and the bench stay as released. The change is applied to copies, which the ECO's
@@ -6,7 +12,7 @@
 ECO := $(BUILD)/eco
 ECO_RTL := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL))
 ECO_BENCH := $(ECO)/tb/lpm_bench_pkg.sv $(ECO)/tb/takahe_lpm_tb.sv
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/bench.patch)
 
 .PHONY: eco/sources
 eco/sources: $(ECO)/sources.f
@@ -42,7 +48,7 @@ $(ECO)/cones.tcl: $(ECO)/cones.inputs
 	  $(call layout,flow/eco_cones.tcl) > $(ECO)/cones.log 2>&1 || (tail -20 $(ECO)/cones.log; false)
 	@grep "^eco: " $(ECO)/cones.log
 
-# ECO on release 1.1's routed top
+# ECO on the released top's routed database
 # The released top's final database is the start. The changed database, DEF and GDS stand
 # beside it in the level's folder as change.*.
 .PHONY: eco eco/checks eco/scan_shift eco/check eco/simulations eco/measure

@@ -17,9 +17,11 @@ handoff_files = $(call handoff_timing_files,$(1)) $(call handoff_sdc_files,$(1))
 # Stamps, logs and the read-back's parts stay in the level's build folder, apart from the
 # views. The top's views are written with the routed partition views that its layout was
 # made with, and read back with the partition's hand-off views.
-# Release 1.2 hands off the top as changed by its ECO, and the partition as released.
+# Each level is handed off from its final database. A functional ECO on the routed top
+# (flow/eco.mk) hands the top off from its change database instead: make handoff
+# handoff_checkpoint.takahe_lpm=change.
 handoff_checkpoint.lpm_partition := final
-handoff_checkpoint.takahe_lpm := change
+handoff_checkpoint.takahe_lpm := final
 handoff_work = $(BUILD)/$(1)/handoff
 handoff_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) HANDOFF_DIR=$(HANDOFF)/$(1) CHECKPOINT=$(handoff_checkpoint.$(1)) \
   PARTITION_LEF=$(PARTITION_VIEWS)/lpm_partition.lef PARTITION_LIB=$(PARTITION_VIEWS)/lpm_partition_ss.lib

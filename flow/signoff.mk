@@ -4,19 +4,18 @@ SIGNOFF_CORES ?= 4
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-SIGNOFF_CONFIGS := $(LEVELS) takahe_lpm_eco
+SIGNOFF_CONFIGS := $(LEVELS)
 
 .PHONY: signoff $(addprefix signoff/,$(SIGNOFF_CONFIGS)) own_checks check/takahe_lpm
 
-# Every level to GDS, the ECO of release 1.2, the sign-off command on each configuration, the own
-# checks and the hand-off views
-# The tops' sign-offs read the partition's report, so the partition goes first. The released
-# top and the changed top are signed off one after the other, because side by side the two
-# needed more memory than the machine's 47 GB, and the kernel stopped one of them.
+# Every level to GDS, the sign-off command on each configuration, the own checks and the
+# hand-off views
+# The top's sign-off reads the partition's report, so the partition goes first. One sign-off
+# runs at a time: two tops side by side needed more memory than the machine's 47 GB.
 signoff:
-	@$(MAKE) --no-print-directory -k signoff/takahe_lpm signoff/takahe_lpm_eco; \
+	@$(MAKE) --no-print-directory -k signoff/takahe_lpm; \
 	  status=$$?; \
-	  $(MAKE) --no-print-directory -k own_checks eco/checks handoff || status=1; \
+	  $(MAKE) --no-print-directory -k own_checks handoff || status=1; \
 	  for config in $(SIGNOFF_CONFIGS); do tail -1 $(BUILD)/signoff/$$config/verdict.txt 2>/dev/null || echo "$$config: no verdict"; done; \
 	  test $$status -eq 0
 
@@ -31,12 +30,6 @@ signoff/takahe_lpm: takahe_lpm/finish signoff/lpm_partition
 	@echo "sign-off of takahe_lpm"
 	@signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/takahe_lpm.toml > $(BUILD)/signoff/takahe_lpm.log 2>&1; \
 	  status=$$?; tail -1 $(BUILD)/signoff/takahe_lpm.log | tee $(BUILD)/signoff/takahe_lpm/verdict.txt; test $$status -eq 0
-
-signoff/takahe_lpm_eco: eco eco/sources signoff/lpm_partition
-	@mkdir -p $(BUILD)/signoff/takahe_lpm_eco
-	@echo "sign-off of takahe_lpm_eco"
-	@signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/takahe_lpm_eco.toml > $(BUILD)/signoff/takahe_lpm_eco.log 2>&1; \
-	  status=$$?; tail -1 $(BUILD)/signoff/takahe_lpm_eco.log | tee $(BUILD)/signoff/takahe_lpm_eco/verdict.txt; test $$status -eq 0
 
 # Own checks on the final layouts
 own_checks: takahe_lpm/finish lpm_partition/finish
