@@ -41,3 +41,7 @@ simulate = $(SIM) sim
 # Simulation of a bench
 # $(1) file list, $(2) more files, $(3) top module, $(4) plusargs
 simulate_bench = $(SIM) sim -f $(1) $(2) --top $(3) --seed 1 $(4)
+
+# Build of a bench in Verilator, as the sign-off's bench check builds it (--binary --timing)
+# $(1) files, $(2) top module, $(3) build folder; the program is $(3)/$(2)
+verilate_bench = $(SIM) verilate --binary --timing -Wno-fatal --top-module $(2) --Mdir $(3) -o $(2) $(1)
