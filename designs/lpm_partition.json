@@ -5,6 +5,7 @@
     "rtl/lpm_bank_bid.sv",
     "rtl/lpm_bid_queue.sv",
     "rtl/lpm_clock_divider.sv",
+    "rtl/lpm_clock_gate.sv",
     "rtl/lpm_clock_mux.sv",
     "rtl/lpm_exit_queue.sv",
     "rtl/lpm_inflight.sv",

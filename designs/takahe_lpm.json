@@ -6,6 +6,7 @@
     "rtl/lpm_bank_bid.sv",
     "rtl/lpm_bid_queue.sv",
     "rtl/lpm_clock_divider.sv",
+    "rtl/lpm_clock_gate.sv",
     "rtl/lpm_clock_mux.sv",
     "rtl/lpm_control.sv",
     "rtl/lpm_counter.sv",

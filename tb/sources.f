@@ -4,6 +4,7 @@ rtl/lpm_axi_slave.sv
 rtl/lpm_bank_bid.sv
 rtl/lpm_bid_queue.sv
 rtl/lpm_clock_divider.sv
+rtl/lpm_clock_gate.sv
 rtl/lpm_clock_mux.sv
 rtl/lpm_control.sv
 rtl/lpm_counter.sv
@@ -37,3 +38,4 @@ tb/models/fakeram7_256x32.sv
 tb/models/fakeram_256x64.sv
 $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+tests/models/ICGx2_ASAP7_75t_R.sv

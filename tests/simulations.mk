@@ -4,10 +4,11 @@
 SIM_SOURCES ?= tb/sources.f
 BENCH_FILES ?= tb/lpm_bench_pkg.sv tb/takahe_lpm_tb.sv
 UNIT_TESTS := secded counter slot_release
+GATE_TESTS := clock_gate clock_gate_verilator clock_gate_race
 BENCH_RUNS := workload latency change saturate errors axi reset_core reset_half reset_update reset_together reset_sweep scan
 SIMULATION_DIR ?= $(BUILD)/simulation
 
-.PHONY: simulations phase xcheck bench $(addprefix bench/,$(BENCH_RUNS)) unit $(addprefix unit/,$(UNIT_TESTS))
+.PHONY: simulations phase xcheck bench $(addprefix bench/,$(BENCH_RUNS)) unit $(addprefix unit/,$(UNIT_TESTS)) $(addprefix unit/,$(GATE_TESTS))
 
 simulations: phase xcheck bench
 
@@ -43,10 +44,46 @@ UNIT_MODULES_slot_release := lpm_pkg lpm_node_ram lpm_stage_index_fifo lpm_bank_
 UNIT_MODELS_slot_release := tb/models/fakeram_256x64.sv
 
 # A test passes only on a clean exit whose last line is its pass line
-unit: $(addprefix unit/,$(UNIT_TESTS))
+unit: $(addprefix unit/,$(UNIT_TESTS)) $(addprefix unit/,$(GATE_TESTS))
 $(addprefix unit/,$(UNIT_TESTS)): unit/%: tests/unit/top/%_tb.sv
 	@mkdir -p $(UNIT_DIR)
 	@echo "unit testbench $*"
 	@$(simulate) $(patsubst %,$(UNIT_RTL)/%.sv,$(UNIT_MODULES_$*)) $(UNIT_MODELS_$*) $< --top $*_tb --seed 1 > $(UNIT_DIR)/$*.log 2>&1; \
 	  status=$$?; result=$$(grep -E "PASS|FAIL" $(UNIT_DIR)/$*.log | tail -1); echo "unit $*: $${result:-no pass line}"; \
 	  test $$status -eq 0 && test "$$(tail -1 $(UNIT_DIR)/$*.log)" = "$$(echo $* | tr a-z A-Z) PASS" && ! grep -q "FAIL" $(UNIT_DIR)/$*.log
+
+# Clock gate
+# A register behind the gate takes the values from before the gated edge, in the simulator and
+# in a Verilator build like the sign-off's bench, with the project's model of the kit's gate.
+# The same testbench must fail on a model of the gate that races (tests/unit/gate/racing_gate.sv).
+GATE_MODEL := tests/models/ICGx2_ASAP7_75t_R.sv
+GATE_RACING_MODEL := tests/unit/gate/racing_gate.sv
+GATE_BENCH := $(UNIT_RTL)/lpm_clock_gate.sv tests/unit/gate/clock_gate_tb.sv
+gate_passed = test "$$(tail -1 $(1))" = "CLOCK_GATE PASS" && ! grep -q "FAIL" $(1)
+unit/clock_gate:
+	@mkdir -p $(UNIT_DIR)
+	@echo "unit testbench clock_gate"
+	@$(simulate) $(GATE_MODEL) $(GATE_BENCH) --top clock_gate_tb --seed 1 > $(UNIT_DIR)/clock_gate.log 2>&1; \
+	  status=$$?; echo "unit clock_gate: $$(grep -E "PASS|FAIL" $(UNIT_DIR)/clock_gate.log | tail -1)"; \
+	  test $$status -eq 0 && $(call gate_passed,$(UNIT_DIR)/clock_gate.log)
+unit/clock_gate_verilator:
+	@rm -rf $(UNIT_DIR)/clock_gate_verilator
+	@mkdir -p $(UNIT_DIR)/clock_gate_verilator
+	@echo "unit testbench clock_gate in Verilator"
+	@$(call verilate_bench,$(GATE_MODEL) $(GATE_BENCH),clock_gate_tb,$(UNIT_DIR)/clock_gate_verilator/build) \
+	  > $(UNIT_DIR)/clock_gate_verilator/build.log 2>&1 || (tail -20 $(UNIT_DIR)/clock_gate_verilator/build.log; false)
+	@$(UNIT_DIR)/clock_gate_verilator/build/clock_gate_tb | grep -v "^- " > $(UNIT_DIR)/clock_gate_verilator.log 2>&1; \
+	  status=$$?; echo "unit clock_gate_verilator: $$(grep -E "PASS|FAIL" $(UNIT_DIR)/clock_gate_verilator.log | tail -1)"; \
+	  $(call gate_passed,$(UNIT_DIR)/clock_gate_verilator.log)
+unit/clock_gate_race:
+	@rm -rf $(UNIT_DIR)/clock_gate_race
+	@mkdir -p $(UNIT_DIR)/clock_gate_race
+	@echo "unit testbench clock_gate on a racing gate, which must fail"
+	@$(simulate) $(GATE_RACING_MODEL) $(GATE_BENCH) --top clock_gate_tb --seed 1 > $(UNIT_DIR)/clock_gate_race/sim.log 2>&1; \
+	  $(call verilate_bench,$(GATE_RACING_MODEL) $(GATE_BENCH),clock_gate_tb,$(UNIT_DIR)/clock_gate_race/build) \
+	  > $(UNIT_DIR)/clock_gate_race/build.log 2>&1 || (tail -20 $(UNIT_DIR)/clock_gate_race/build.log; false)
+	@$(UNIT_DIR)/clock_gate_race/build/clock_gate_tb > $(UNIT_DIR)/clock_gate_race/verilator.log 2>&1; \
+	  for log in sim verilator; do \
+	    if grep -q "CLOCK_GATE FAIL" $(UNIT_DIR)/clock_gate_race/$$log.log; then echo "unit clock_gate_race: $$log fails, as it must"; \
+	    else echo "unit clock_gate_race: $$log does not fail on the racing gate"; exit 1; fi; \
+	  done
