@@ -9,7 +9,7 @@ MEASURE_CLOCKS := $(if $(filter place,$(MEASURE_STAGE)),ideal,propagated)
 MEASURE_MODES := func shift
 MEASURE_CORNERS := ss ff
 
-.PHONY: measure flat_timing clock_report vt_share port_hold inserted_cells $(addsuffix /inserted_cells,$(LEVELS))
+.PHONY: measure flat_timing clock_report vt_share port_hold inserted_cells $(addsuffix /inserted_cells,$(LEVELS)) lpm_partition/hold_classes takahe_lpm/placer_buffers
 
 # Every measurement
 # Each target fails on its own misses, so make -k gives the figures of all three.
@@ -86,3 +86,29 @@ $(addsuffix /inserted_cells,$(LEVELS)): %/inserted_cells: $(BUILD)/%/$(MEASURE_S
 	@DESIGN=$* STAGE=$(MEASURE_STAGE) DATABASE=$< NETLIST=$(BUILD)/$*/synth.v REPORT=$(call inserted_report,$*).rpt \
 	  $(call layout,scripts/inserted_cells.tcl) > $(call inserted_report,$*).log 2>&1 || (tail -20 $(call inserted_report,$*).log; false)
 	@tail -1 $(call inserted_report,$*).rpt
+
+# Hold cells of the partition by class
+# HOLD_BUILD names the build whose databases are read, so an earlier release's build can be
+# read in place while the report goes to this build.
+HOLD_BUILD ?= $(BUILD)
+hold_report = $(BUILD)/measure/lpm_partition$(if $(filter-out final,$(MEASURE_STAGE)),_$(MEASURE_STAGE))_hold_classes
+lpm_partition/hold_classes: $(HOLD_BUILD)/lpm_partition/$(MEASURE_STAGE).odb $(HOLD_BUILD)/lpm_partition/cts.odb scripts/hold_classes.tcl
+	@mkdir -p $(BUILD)/measure
+	@echo "hold cells of lpm_partition at $(MEASURE_STAGE) by class"
+	@DESIGN=lpm_partition SDC=constraints/lpm_partition.func.sdc LIST_ONLY=1 DATABASE=$(HOLD_BUILD)/lpm_partition/cts.odb \
+	  REPORT=$(hold_report).cts_cells.txt $(call layout,scripts/hold_classes.tcl) > $(hold_report).cts_cells.log 2>&1 \
+	  || (tail -20 $(hold_report).cts_cells.log; false)
+	@DESIGN=lpm_partition SDC=constraints/lpm_partition.func.sdc DATABASE=$< CTS_CELLS=$(hold_report).cts_cells.txt \
+	  REPORT=$(hold_report).rpt $(call layout,scripts/hold_classes.tcl) > $(hold_report).log 2>&1 || (tail -20 $(hold_report).log; false)
+	@tail -1 $(hold_report).log
+
+# Global placement buffers of the top by net
+# The placed top is timed with the routed partition views, on the placement estimate at SS.
+takahe_lpm/placer_buffers: $(HOLD_BUILD)/takahe_lpm/place.odb $(HOLD_BUILD)/lpm_partition/views/lpm_partition.lef scripts/placer_buffers.tcl
+	@mkdir -p $(BUILD)/measure
+	@echo "global placement buffers of takahe_lpm by net"
+	@DESIGN=takahe_lpm SDC=constraints/takahe_lpm.func.sdc CORNERS=ss DATABASE=$< \
+	  PARTITION_LEF=$(HOLD_BUILD)/lpm_partition/views/lpm_partition.lef PARTITION_LIB=$(HOLD_BUILD)/lpm_partition/views/lpm_partition_ss.lib \
+	  REPORT=$(BUILD)/measure/takahe_lpm_placer_buffers.rpt $(call layout,scripts/placer_buffers.tcl) \
+	  > $(BUILD)/measure/takahe_lpm_placer_buffers.log 2>&1 || (tail -20 $(BUILD)/measure/takahe_lpm_placer_buffers.log; false)
+	@tail -1 $(BUILD)/measure/takahe_lpm_placer_buffers.log
