@@ -152,12 +152,12 @@ $(BUILD)/%/scan_shift/netlist.v: $(BUILD)/%/$(SCAN_STAGE).odb tests/scan/netlist
 	@$(level_environment) DATABASE=$< NETLIST=$@ $(call layout,tests/scan/netlist.tcl) > $(@D)/netlist.log 2>&1 || (tail -20 $(@D)/netlist.log; false)
 lpm_partition/scan_shift: $(BUILD)/lpm_partition/scan_shift/netlist.v $(BUILD)/scan_cells.v
 	@echo "scan shift simulation of lpm_partition"
-	@$(simulate) $(BUILD)/scan_cells.v $(SCAN_MEMORIES) $< $(SCAN_TESTBENCH) tests/scan/lpm_partition_scan_tb.sv \
+	@$(simulate) $(BUILD)/scan_cells.v $(GATE_MODEL) $(SCAN_MEMORIES) $< $(SCAN_TESTBENCH) tests/scan/lpm_partition_scan_tb.sv \
 	  --top lpm_partition_scan_tb --seed 1 +chains=$(BUILD)/lpm_partition/scan_chains.txt > $(BUILD)/lpm_partition/scan_shift/sim.log 2>&1; \
 	  status=$$?; grep "^scan shift" $(BUILD)/lpm_partition/scan_shift/sim.log; test $$status -eq 0
 takahe_lpm/scan_shift: $(BUILD)/takahe_lpm/scan_shift/netlist.v $(BUILD)/lpm_partition/scan_shift/netlist.v $(BUILD)/scan_cells.v
 	@echo "scan shift simulation of takahe_lpm"
-	@$(simulate) $(BUILD)/scan_cells.v $(SCAN_MEMORIES) $< $(BUILD)/lpm_partition/scan_shift/netlist.v $(SCAN_TESTBENCH) tests/scan/takahe_lpm_scan_tb.sv \
+	@$(simulate) $(BUILD)/scan_cells.v $(GATE_MODEL) $(SCAN_MEMORIES) $< $(BUILD)/lpm_partition/scan_shift/netlist.v $(SCAN_TESTBENCH) tests/scan/takahe_lpm_scan_tb.sv \
 	  --top takahe_lpm_scan_tb --seed 1 +chains=$(BUILD)/takahe_lpm/scan_chains.txt +partition_chains=$(BUILD)/lpm_partition/scan_chains.txt \
 	  > $(BUILD)/takahe_lpm/scan_shift/sim.log 2>&1; \
 	  status=$$?; grep "^scan shift" $(BUILD)/takahe_lpm/scan_shift/sim.log; test $$status -eq 0

@@ -1,6 +1,6 @@
 # Back-end stages
 
-BACKEND_STAGES := cts route finish
+BACKEND_STAGES := cts route eco finish
 PYTHON_EXE ?= python3
 BACKEND_COMMON := flow/corners.tcl flow/stage_report.tcl flow/settings/%.tcl flow/settings/%.backend.tcl constraints/%.func.sdc constraints/%.shift.sdc
 
@@ -9,11 +9,12 @@ BACKEND_COMMON := flow/corners.tcl flow/stage_report.tcl flow/settings/%.tcl flo
 # Levels and stages
 $(addsuffix /cts,$(LEVELS)): %/cts: $(BUILD)/%/cts.odb
 $(addsuffix /route,$(LEVELS)): %/route: $(BUILD)/%/route.odb
+$(addsuffix /eco,$(LEVELS)): %/eco: $(BUILD)/%/eco.odb
 $(addsuffix /finish,$(LEVELS)): %/finish: $(BUILD)/%/final.gds
 lpm_partition/views: $(BUILD)/lpm_partition/views/lpm_partition.lef
 
 # Clock tree
-$(BUILD)/%/cts.inputs: $(BUILD)/%/place.odb flow/cts.tcl $(BACKEND_COMMON) FORCE
+$(BUILD)/%/cts.inputs: $(BUILD)/%/place.odb flow/cts.tcl flow/scan_restitch.tcl $(BACKEND_COMMON) FORCE
 	$(stamp)
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.inputs
 	@echo "clock tree of $*"
@@ -28,12 +29,22 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.inputs
 	@$(level_environment) $(call layout,flow/route.tcl) > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; false)
 	@cat $(@D)/global_route.summary $(@D)/route.summary
 
+# Hold ECO on the routed database
+# Hold is repaired again on the extracted wires, and finish starts from here.
+$(BUILD)/%/eco.inputs: $(BUILD)/%/route.odb flow/eco.tcl $(BACKEND_COMMON) FORCE
+	$(stamp)
+$(BUILD)/%/eco.odb: $(BUILD)/%/eco.inputs
+	@echo "hold ECO of $*"
+	@$(level_environment) $(call layout,flow/eco.tcl) > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; false)
+	@grep "^eco: " $(@D)/eco.log
+	@cat $(@D)/eco.summary
+
 # Fill, final checks and layout files
 # The database and DEF are written by the layout step, and the GDS is merged from the DEF and
 # the cells' own GDS by KLayout. The DEF follows the database in a rule of its own, because
 # make 4.4 remakes a grouped pattern target whose two files are both asked for in one run,
 # even when both are up to date.
-$(BUILD)/%/finish.inputs: $(BUILD)/%/route.odb flow/finish.tcl flow/stream_gds.py $(BACKEND_COMMON) FORCE
+$(BUILD)/%/finish.inputs: $(BUILD)/%/eco.odb flow/finish.tcl flow/stream_gds.py $(BACKEND_COMMON) FORCE
 	$(stamp)
 $(BUILD)/%/final.odb: $(BUILD)/%/finish.inputs
 	@echo "finish of $*"

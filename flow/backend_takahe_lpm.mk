@@ -34,17 +34,8 @@ $(BUILD)/takahe_lpm/cts.odb: $(BUILD)/%/cts.odb: $(BUILD)/%/cts.inputs
 	@grep "^clock tree: partition registers" $(@D)/cts.log
 	@cat $(@D)/cts.summary
 
-# Hold ECO on the routed database
-# The buffers and their reasons are in the level's back-end settings; finish starts from here.
-.PHONY: takahe_lpm/eco
-takahe_lpm/eco: $(BUILD)/takahe_lpm/eco.odb
-$(BUILD)/takahe_lpm/eco.inputs: $(BUILD)/%/eco.inputs: $(BUILD)/%/route.odb flow/eco.tcl $(BACKEND_COMMON) $(PARTITION_VIEW_FILES) FORCE
-	$(stamp)
-$(BUILD)/takahe_lpm/eco.odb: $(BUILD)/%/eco.odb: $(BUILD)/%/eco.inputs
-	@echo "hold ECO of $*"
-	@$(level_environment) $(call layout,flow/eco.tcl) > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; false)
-	@grep "^eco: " $(@D)/eco.log
-	@cat $(@D)/eco.summary
+# Hold ECO on the routed top
+$(BUILD)/takahe_lpm/eco.inputs: $(PARTITION_VIEW_FILES)
 $(BUILD)/takahe_lpm/finish.inputs: $(BUILD)/takahe_lpm/eco.odb
 
 # GDS with the partition's

@@ -134,11 +134,20 @@ foreach inst $generator {
 
 # Take the memories and the divider off the clock net
 # The tree builder would put the memories on a macro tree of their own that arrives far
-# from the registers, so they go back onto the register tree once it stands.
+# from the registers, so they go back onto the register tree once it stands. A memory
+# behind a clock gate goes back through its gate, whose clock pin is what leaves the net.
 set memory_clock_pins {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
     lappend memory_clock_pins $iterm
+  } elseif {[string match ICG* [$master getName]]} {
+    foreach gated [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+      if {[[[$gated getInst] getMaster] isBlock]} {
+        lappend memory_clock_pins $iterm
+        break
+      }
+    }
   }
 }
 foreach iterm $memory_clock_pins {
@@ -152,20 +161,50 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 
 # Hang each memory on the register tree
 # Each memory gets a buffer of its own on the branch that feeds the nearest register leaf,
-# so that it is clocked at the registers' time. Only leaves of core-clock registers serve,
-# because the half-clock tree behind the mux arrives at another time.
+# so that it is clocked at the registers' time. A memory's clock gate takes that buffer's
+# place and stands beside the memory. Only leaves of core-clock registers serve, because the
+# half-clock tree behind the mux arrives at another time.
+# Leaves behind a register clock gate don't serve either.
+proc behind_gate {inst} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}] 0]
+    if {$input eq "" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      return 0
+    }
+    set inst [[[$input getNet] getFirstOutput] getInst]
+  }
+  error "no clock root found above [$inst getName]"
+}
 set half_registers [lmap cell [all_registers -clock half_clk] {get_full_name $cell}]
 set leaf_drivers {}
+set checked {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[get_full_name $cell] in $half_registers || [get_property $cell is_macro]} continue
   set leaf_driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-  if {$leaf_driver ne "NULL"} {
+  if {$leaf_driver eq "NULL" || [dict exists $checked [[$leaf_driver getInst] getName]]} continue
+  dict set checked [[$leaf_driver getInst] getName] 1
+  if {![behind_gate [$leaf_driver getInst]]} {
     dict set leaf_drivers [[$leaf_driver getInst] getName] $leaf_driver
   }
 }
 foreach iterm $memory_clock_pins {
-  set box [$iterm getBBox]
+  set memory [$iterm getInst]
+  set gate ""
+  if {![[$memory getMaster] isBlock]} {
+    set gate $memory
+    foreach gated [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[[[$gated getInst] getMaster] isBlock]} {
+        set memory [$gated getInst]
+        set box [$gated getBBox]
+      }
+    }
+  } else {
+    set box [$iterm getBBox]
+  }
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set nearest ""
@@ -180,7 +219,14 @@ foreach iterm $memory_clock_pins {
   }
   set leaf [$nearest getInst]
   set branch_net [[lindex [lmap input [$leaf getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}] 0] getNet]
-  set memory [$iterm getInst]
+  if {$gate ne ""} {
+    $iterm connect $branch_net
+    $gate setLocation [expr {int($x)}] [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    puts "memory [$memory getName] clocked through [$gate getName] beside [$leaf getName] from [$branch_net getName]"
+    continue
+  }
   set memory_buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_memory_[$memory getId]]
   set memory_net [odb::dbNet_create $block clknet_memory_[$memory getId]]
   $memory_net setSigType CLOCK
@@ -202,6 +248,12 @@ detailed_placement
 # Clock the divider from the pin
 $divider_clock connect $clock_net
 set_dont_touch [get_cells [lmap inst $generator {$inst getName}]]
+
+# Order the scan chains on the built tree
+# A chain that passes between the core and half trees does so through a lockup latch.
+set register_net $clock_net
+set clock_mux_cells [list $half_clock_mux]
+source flow/scan_restitch.tcl
 
 # Time against the built tree
 # The constraints are read again so that the port budgets count from the registers' mean

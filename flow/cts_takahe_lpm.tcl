@@ -94,7 +94,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "clock tree: building on [join $clock_nets {, }]"
+
+# Add the nets behind the register clock gates
+# The builder gives a net behind a gate a tree only if the net is named. A memory's gate
+# drives the memory's clock pin alone, and needs none.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {[llength [lmap iterm [$gated_net getITerms] {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]]} continue
+  lappend gated_nets [$gated_net getName]
+}
+lappend clock_nets {*}$gated_nets
+puts "clock tree: building on [llength $clock_nets] nets, [llength $gated_nets] of them behind register clock gates"
 
 # Put a buffer beside each memory's clock pin
 # The tree builder would give the memories a macro tree of their own that arrives far from

@@ -88,7 +88,7 @@ $(BUILD)/takahe_lpm/scan_shift_change/netlist.v: $(BUILD)/takahe_lpm/change.odb 
 	@$(level_environment) DATABASE=$< NETLIST=$@ $(call layout,tests/scan/netlist.tcl) > $(@D)/netlist.log 2>&1 || (tail -20 $(@D)/netlist.log; false)
 eco/scan_shift: $(BUILD)/takahe_lpm/scan_shift_change/netlist.v $(BUILD)/lpm_partition/scan_shift/netlist.v $(BUILD)/scan_cells.v
 	@echo "scan shift simulation of the changed takahe_lpm"
-	@$(simulate) $(BUILD)/scan_cells.v $(SCAN_MEMORIES) $< $(BUILD)/lpm_partition/scan_shift/netlist.v $(SCAN_TESTBENCH) tests/scan/takahe_lpm_scan_tb.sv \
+	@$(simulate) $(BUILD)/scan_cells.v $(GATE_MODEL) $(SCAN_MEMORIES) $< $(BUILD)/lpm_partition/scan_shift/netlist.v $(SCAN_TESTBENCH) tests/scan/takahe_lpm_scan_tb.sv \
 	  --top takahe_lpm_scan_tb --seed 1 +chains=$(BUILD)/takahe_lpm/change_scan_chains.txt +partition_chains=$(BUILD)/lpm_partition/scan_chains.txt \
 	  > $(BUILD)/takahe_lpm/scan_shift_change/sim.log 2>&1; \
 	  status=$$?; grep "^scan shift" $(BUILD)/takahe_lpm/scan_shift_change/sim.log; test $$status -eq 0

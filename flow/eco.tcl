@@ -1,9 +1,4 @@
 # Hold ECO on the routed database
-#
-# Hold is repaired again on the extracted wires at the level's ECO margin (eco_hold_margin),
-# and the level's back-end settings may list load pins (eco_hold_loads) that get one delay
-# buffer each, with the reason for each pin. Only the new buffers are placed; every other
-# cell keeps its place, and only the nets whose pins changed are routed again.
 
 source flow/corners.tcl
 source flow/settings/$::env(DESIGN).tcl
@@ -25,6 +20,7 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage eco_before $build
 
 # Keep every placed cell where it is
+# Only the new buffers are placed, and only the nets whose pins changed are routed again.
 set block [ord::get_db_block]
 set locked {}
 foreach inst [$block getInsts] {
@@ -137,6 +133,7 @@ set hold_buffers [note_changes $before eco_hold_repair]
 puts "eco: $slew_buffers slew and $hold_buffers hold buffers on the extracted wires, $resized cells resized"
 
 # Insert the listed buffers
+# The level's settings may name load pins that get one delay buffer each, with a reason.
 foreach {pin_name cell} $eco_hold_loads {
   set pin [get_pins $pin_name]
   if {[llength $pin] != 1} {

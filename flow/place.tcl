@@ -27,7 +27,7 @@ if {[llength $findings]} {
 }
 
 # Place globally
-global_placement -timing_driven -density $placement_density
+global_placement -timing_driven -density $placement_density -keep_resize_below_overflow $placement_keep_resize
 
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl

@@ -17,14 +17,14 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
 # Route globally
-# Without -allow_congestion the router stops with an error on any overflow that it can't
-# remove, and ends early when its rounds stop gaining, so a placement that won't route
-# never reaches detailed routing.
+# The router stops with an error only where an edge is short of real tracks. Overflow of the
+# adjusted capacity alone is checked after timing repair, below.
 global_route -congestion_report_file $build/congestion.rpt -verbose
 
 # Repair timing on the global routes
 estimate_parasitics -global_routing
 report_stage global_route_before_repair $build
+file delete $build/congestion_repaired.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -36,6 +36,20 @@ global_route -end_incremental -congestion_report_file $build/congestion_repaired
 # Report timing on the global routes
 estimate_parasitics -global_routing
 report_stage global_route $build
+
+# Stop on overflow
+# Each gcell edge over its capacity stands in the congestion report, which the router writes
+# only when an edge overflows, and detailed routing starts only from global routes without one.
+set overflow 0
+if {[file exists $build/congestion_repaired.rpt]} {
+  set file [open $build/congestion_repaired.rpt]
+  set overflow [regexp -all -line {^violation type:} [read $file]]
+  close $file
+}
+puts "global route overflow: $overflow gcell edges"
+if {$overflow > 0} {
+  error "global routes overflow on $overflow gcell edges, see $build/congestion_repaired.rpt"
+}
 
 # Route in detail
 # The time limit stops a route that does not converge, with its violations left in the

@@ -1,10 +1,4 @@
 # Scan chain order on the built clock tree
-#
-# Each of the level's own chains keeps its flops and its ports, and is ordered again on the
-# clock tree: flops of one clock domain run together, and within a domain each leaf buffer's
-# flops run together, so that a hop joins flops of nearly equal clock arrival. Where a chain
-# passes from one domain to the next, a lockup latch on the launching flop's clock gives the
-# hop half a scan period of hold.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -40,7 +34,9 @@ proc driver_of {net} {
 
 # Find each scan flop's domain and leaf
 # The walk starts at the register tree's root and at each divided clock mux, and goes
-# through the tree's buffers to the flops' clock pins.
+# through the tree's buffers and clock gates to the flops' clock pins. Each chain then keeps
+# its flops and ports, and runs domain by domain and, within a domain, leaf by leaf, so that
+# a hop joins flops of nearly equal clock arrival.
 proc walk_tree {net domain} {
   global flop_domain flop_leaf
   foreach iterm [$net getITerms] {
@@ -52,6 +48,8 @@ proc walk_tree {net domain} {
       dict set flop_leaf $inst [$net getName]
     } elseif {[regexp {^(BUF|INV)} $master]} {
       walk_tree [[output_of $inst] getNet] $domain
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      walk_tree [[$inst findITerm GCLK] getNet] $domain
     }
   }
 }
@@ -78,7 +76,15 @@ proc trace_own_chain {index} {
   set net [$tail_pin getNet]
   set driver [driver_of $net]
   set dedicated 1
-  while {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+  set end_latch ""
+  while {$driver ne "NULL" && ([regexp {^BUF} [[[$driver getInst] getMaster] getName]] || [string match scan_lockup_* [[$driver getInst] getName]])} {
+    if {[string match scan_lockup_* [[$driver getInst] getName]]} {
+      set end_latch [$driver getInst]
+      set tail_pin [$end_latch findITerm D]
+      set net [$tail_pin getNet]
+      set driver [driver_of $net]
+      continue
+    }
     set sinks [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
     set sinks [expr {$sinks + [llength [$net getBTerms]]}]
     if {$sinks != 1} {
@@ -111,7 +117,7 @@ proc trace_own_chain {index} {
       if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_in\[$index\]"] < 0} {
         error "scan order: chain $index starts at net [$net getName], not at scan_in\[$index\]"
       }
-      return [list [lreverse $flops] $head_net $tail_pin $between]
+      return [list [lreverse $flops] $head_net $tail_pin $between $end_latch]
     }
     if {![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
       error "scan order: chain $index passes [[$driver getInst] getName]"
@@ -152,7 +158,7 @@ foreach bterm [$block getBTerms] {
   if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index]} continue
   set traced [trace_own_chain $index]
   if {![llength $traced]} continue
-  lassign $traced flops head_net tail_pin between
+  lassign $traced flops head_net tail_pin between end_latch
 
   # Take out the buffers between flops
   foreach buffer $between {
@@ -236,8 +242,18 @@ foreach bterm [$block getBTerms] {
   if {[string match *_sync.first* [[lindex $order end] getName]]} {
     error "scan order: chain $index ends on synchronizer stage [[lindex $order end] getName]"
   }
+  if {$end_latch ne ""} {
+    $end_latch setDoNotTouch 0
+  }
   $tail_pin disconnect
   $tail_pin connect $previous
+
+  # Clock the chain's closing lockup latch from its new last flop
+  if {$end_latch ne ""} {
+    [$end_latch findITerm CLK] disconnect
+    [$end_latch findITerm CLK] connect [[[lindex $order end] findITerm CLK] getNet]
+    $end_latch setDoNotTouch 1
+  }
   set leaf_changes 0
   foreach flop [lrange $order 0 end-1] next [lrange $order 1 end] {
     if {[dict get $flop_leaf $flop] ne [dict get $flop_leaf $next]} {

@@ -40,6 +40,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each chain leaves the partition through a lockup latch, open while the clock is low, which gives the next level's first flop half a scan period of hold margin"
 
+[[allow]]
+what = "latch"
+names = ["scan_domain_lockup_*"]
+reason = "where a chain passes from the core clock tree to the half clock tree, a lockup latch on the launching flop's clock, open while the clock is low, gives the hop half a scan period of hold"
+
 # Pipe ports, from the top's 710 ps with 40 ps of channel and 50 ps of skew
 [[timing.port]]
 name = ["pipe_*"]

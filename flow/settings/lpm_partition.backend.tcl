@@ -19,11 +19,17 @@ set half_clock_mux_cell AO22x2_ASAP7_75t_SL
 set half_clock_inverter INVx4_ASAP7_75t_SL
 set half_clock_buffer BUFx4f_ASAP7_75t_SL
 
+# Scan order on the tree
+set scan_lockup_latch DLLx1_ASAP7_75t_R
+
 # Timing repair
-# Hold inside the partition reads a few ps worse in flat timing than alone, so the
-# partition keeps that much in hand at both corners.
+# Before routing, hold is repaired only where it fails by more than 20 ps, and the rest on the
+# extracted wires in the hold ECO. Repaired at a margin of 6 ps on the placement estimate, the
+# partition held 1,185 hold cells (release 1.2), 918 of them from the clock tree stage, and
+# all but 10 of the 617 loads that still need delay on the extracted wires need 30 ps or
+# less, which one delay cell gives.
 set setup_margin 0
-set hold_margin 6
+set hold_margin -20
 
 # Global routing
 set routing_adjustment 0.25
@@ -31,6 +37,17 @@ set routing_adjustment 0.25
 # Detailed routing
 set route_iterations 64
 set route_time_limit 5400
+
+# Hold ECO on the routed partition
+# Hold inside the partition reads a few ps worse in flat timing than alone, so the ECO keeps
+# 6 ps in hand at both corners. It may take the kit's hold delay cells, and widens and repairs
+# long wires as at the top.
+set eco_hold_margin 6
+set eco_wire_slew 280.0
+set eco_wire_scale 2
+set eco_slew_margin 5
+set eco_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set eco_hold_loads {}
 
 # Finish
 # Taps stay where they are, and every other gap in the rows gets a filler of its

@@ -23,6 +23,7 @@ set top_power_layer M6
 
 # Placement
 set placement_density 0.62
+set placement_keep_resize 1
 set port_buffer BUFx2_ASAP7_75t_R
 set min_routing_layer M2
 set max_routing_layer M6

@@ -24,7 +24,11 @@ set top_power_layer M9
 set partition_power_layer M6
 
 # Placement
+# The timing-driven placer's own buffering is not kept. Release 1.2's placement held 10,170
+# of its buffers, 3,814 of them on short nets of few loads with over 100 ps of slack. The
+# design repair and setup repair that follow buffer what the limits and timing need.
 set placement_density 0.55
+set placement_keep_resize 0
 set port_buffer BUFx4_ASAP7_75t_R
 set min_routing_layer M2
 set max_routing_layer M7
