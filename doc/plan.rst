@@ -669,6 +669,55 @@ and divided clocks at crossing registers. The top balances its own registers
 to the partition registers (the pin arrival plus the partition's own
 insertion delay from its timing view), not to the partition clock pins.
 
+Clock gating
+------------
+
+Core-clock registers that load together and hold on most clocks sit behind
+a clock gate, and so do the SRAMs' clock pins. The gate is the kit's
+integrated clock gate (``ICGx2_ASAP7_75t_R``) inside the wrapper
+``lpm_clock_gate``: a latch, open while the clock is low, holds
+``enable`` or ``test_enable``, and the gated clock is the clock while the
+latch holds 1. The gated groups and their enables are listed under Gated
+groups below.
+
+These rules hold for every gate:
+
+- Only core-clock registers and SRAMs are gated. Half-clock and update-clock
+  registers are never gated, because in RTL simulation a divided clock comes
+  from a divider register, so a gate on it would take its enable before a
+  same-edge core change and its data after it. The dividers, the reset and
+  phase pipelines, the synchronizers, the equal-depth root-write pipelines,
+  the bank pipelines and the ring and link registers are not gated either.
+- A gate's enable is its group's load condition. A register whose own load
+  condition is the enable has no hold multiplexer. A register that loads on
+  only part of the enable (one entry of a storage array behind a gate that
+  opens on any push) keeps its own select.
+- Every register that a reset must clear has that reset in its gate's
+  enable, because all logic uses synchronous resets.
+- ``test_enable`` is the level's ``scan_en``, so every gated register shifts.
+- A register gate serves about 8 flops or more, to repay its own clock pin.
+  An SRAM's gate serves the one macro, whose clock pin costs 2.69 pJ on
+  every edge that reaches it (3.03 mW at 1.125 GHz).
+
+The latch closes at the rising edge, so ``enable`` has a setup and a hold
+check against that edge at the gate. The gate sees the edge earlier than
+its registers by its own insertion offset *d*\ :sub:`g` (the gate's delay
+and the tree behind it), so an enable path has 888.9 ps less *d*\ :sub:`g`,
+the skew, 25 ps of uncertainty and the gate's setup (58 to 100 ps at SS),
+where a hold multiplexer's select had the whole cycle less the flop's
+setup. A change of ``enable`` launched by an edge acts on the next edge, as
+a hold multiplexer's select did.
+
+The tree is built through the gates, and gates stand beside their
+registers. Insertion delay and skew are measured at every register, gated
+or not, the crossing registers included, against the limits above. A
+memory's gate takes the place of the buffer that hangs the memory on the
+register tree, so the memory is clocked at the registers' time.
+
+In RTL simulation the gated clock must rise in the same scheduling step as
+the clock, so that a gated register takes the values that ungated registers
+held before the edge, as the chip does.
+
 Resets
 ======
 
@@ -830,7 +879,10 @@ flops, the ``scan_en`` and ``scan_mode`` ports, and chains named
 ``scan_in[n]`` and ``scan_out[n]`` at both levels. The top has 36 chains.
 Chains 0 to 31 are the four chains of each partition (chain *n* is chain
 *n* mod 4 of partition *n* / 4), and chains 32 to 35 are the top's own. A
-chain that leaves a partition ends in a lockup latch.
+chain that leaves a partition ends in a lockup latch. At both levels a chain
+runs through one clock domain at a time, leaf by leaf of the built tree, and
+passes from the core tree to a divided clock's tree through a lockup latch
+on the launching flop's clock.
 
 In scan mode the top's clock root mux drives ``scan_clk`` onto the one clock
 network that reaches every partition's ``core_clk`` pin. Every divider's own

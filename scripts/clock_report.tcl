@@ -251,6 +251,53 @@ if {$level ne "lpm_partition"} {
 }
 close $clock_file
 
+# Report the clock gates
+# Each gate's clock arrival and the latency of the sinks behind it go to clock_gates.rpt. The
+# sinks behind gates are in every insertion and skew figure above with the rest.
+proc gated_sinks {pin} {
+  set found {}
+  set frontier [list $pin]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier driver]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        lappend frontier [get_pins -of_objects $cell -filter "direction == output"]
+      } elseif {[dict exists $::latency [get_full_name $load]]} {
+        lappend found [get_full_name $load]
+      }
+    }
+  }
+  return $found
+}
+set gate_file [open $report_dir/clock_gates.rpt w]
+puts $gate_file [format "%-60s %9s %7s %9s %9s" gate arrival sinks earliest latest]
+set gates 0
+set gated_count 0
+set gate_arrivals {}
+set unclocked {}
+foreach cell [get_cells -quiet -hierarchical * -filter "ref_name =~ ICG*"] {
+  set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  set output_pin [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
+  if {[get_property $clock_pin clocks] eq ""} {
+    lappend unclocked [get_full_name $cell]
+    continue
+  }
+  set arrival [expr {([get_property $clock_pin arrival_min_rise] + [get_property $clock_pin arrival_max_rise]) / 2.0}]
+  set behind [gated_sinks $output_pin]
+  lassign [spread $behind] low high
+  puts $gate_file [format "%-60s %9.1f %7d %9.1f %9.1f" [get_full_name $cell] $arrival [llength $behind] $low $high]
+  lappend gate_arrivals $arrival
+  incr gates
+  incr gated_count [llength $behind]
+}
+close $gate_file
+if {$gates} {
+  puts [format "INFO  clock_gates            %d gates, clock arrival %.1f to %.1f ps, %d of %d sinks behind them" \
+    $gates [tcl::mathfunc::min {*}$gate_arrivals] [tcl::mathfunc::max {*}$gate_arrivals] $gated_count [dict size $latency]]
+}
+item gate_clocks [expr {[llength $unclocked] == 0}] "clock gates without a clock: [llength $unclocked] [lrange $unclocked 0 4]"
+
 # Report the partition clock pins
 if {$level eq "takahe_lpm"} {
   set arrivals [lmap pin [get_pins -quiet */core_clk] {
