@@ -246,6 +246,7 @@ module lpm_partition
   lpm_stage u_stage (
     .clk                (core_clk),
     .rst_n              (stage_rst_n),
+    .scan_en            (scan_en),
     .ring_in_valid      (ring_in_valid),
     .ring_in_data       (ring_in_data),
     .ring_in_credit     (ring_in_credit),

@@ -5,6 +5,7 @@ module lpm_stage
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   // Ring from the west stage
   input  logic [RING_LANES-1:0]          ring_in_valid,
@@ -77,6 +78,7 @@ module lpm_stage
   logic [NODE_W-1:0]                access_wdata;
   logic                             access_read;
   logic [BANK_W-1:0]                access_read_bank;
+  logic                             read_data_clk;
 
   // Slot allocation
   logic [PORTS-1:0][PORT_W-1:0]      arrival_rank;
@@ -113,6 +115,7 @@ module lpm_stage
   logic [STAGE_SLOTS-1:0]              parity_in;
   logic [STAGE_SLOTS-1:0]              link_write;
   logic [STAGE_SLOTS-1:0][SLOT_W-1:0]  link_in;
+  logic                                link_clk;
 
   // Bank bids
   logic [BANKS-1:0][PORTS-1:0]         arrival_want;
@@ -283,6 +286,7 @@ module lpm_stage
   ) u_free (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push_valid (free_push_valid),
     .push_index (free_push_slot),
     .head_index (free_head),
@@ -351,19 +355,51 @@ module lpm_stage
   end
 
   // Write slots
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < STAGE_SLOTS; s++) begin
-      if (key_write[s]) begin
-        slot_key[s] <= key_in[s];
-        slot_nibble[s] <= nibble_in[s];
-        slot_last[s] <= last_in[s];
-      end
-      if (walk_write[s]) begin
-        slot_walk[s] <= walk_in[s];
-      end
+  // A slot's key fields load only on an arrival, and its walk on an arrival or an
+  // evaluation, so each has its own gate.
+  for (genvar s = 0; s < STAGE_SLOTS; s++) begin : g_slot
+    logic key_clk;
+    logic walk_clk;
+
+    lpm_clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (key_write[s]),
+      .test_enable (scan_en),
+      .gated_clk   (key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      slot_key[s] <= key_in[s];
+      slot_nibble[s] <= nibble_in[s];
+      slot_last[s] <= last_in[s];
+    end
+
+    lpm_clock_gate u_walk_gate (
+      .clk         (clk),
+      .enable      (walk_write[s]),
+      .test_enable (scan_en),
+      .gated_clk   (walk_clk)
+    );
+
+    always_ff @(posedge walk_clk) begin
+      slot_walk[s] <= walk_in[s];
       if (result_write[s]) begin
         slot_parity_error[s] <= parity_in[s];
       end
+    end
+  end
+
+  // Write wait list links
+  // A link is five bits, so the links of all slots share one gate.
+  lpm_clock_gate u_link_gate (
+    .clk         (clk),
+    .enable      (link_write != '0),
+    .test_enable (scan_en),
+    .gated_clk   (link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
+    for (int s = 0; s < STAGE_SLOTS; s++) begin
       if (link_write[s]) begin
         slot_link[s] <= link_in[s];
       end
@@ -373,12 +409,13 @@ module lpm_stage
   // Node banks
   for (genvar b = 0; b < BANKS; b++) begin : u_bank
     lpm_node_ram u_ram (
-      .clk   (clk),
-      .ce    (ram_ce[b]),
-      .we    (ram_we[b]),
-      .addr  (ram_addr[b]),
-      .wdata (access_wdata),
-      .rdata (ram_rdata[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (ram_ce[b]),
+      .we      (ram_we[b]),
+      .addr    (ram_addr[b]),
+      .wdata   (access_wdata),
+      .rdata   (ram_rdata[b])
     );
   end
 
@@ -387,6 +424,7 @@ module lpm_stage
     lpm_bank_bid u_bid (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .access_valid   (access_valid && (access_bank == BANK_W'(b))),
       .access_write   (access_write),
       .access_index   (access_index),
@@ -459,6 +497,7 @@ module lpm_stage
   ) u_east_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push_valid (east_push),
     .push_index (result_slot),
     .head_index (east_head),
@@ -584,6 +623,7 @@ module lpm_stage
   ) u_exit_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push_valid (exit_new & ~exit_direct),
     .push_index (result_slot),
     .head_index (exit_head),
@@ -729,9 +769,17 @@ module lpm_stage
 
   always_ff @(posedge clk) begin
     access_read_bank <= access_bank;
-    if (access_read) begin
-      node_access_rdata <= ram_rdata[access_read_bank];
-    end
+  end
+
+  lpm_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (access_read),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    node_access_rdata <= ram_rdata[access_read_bank];
   end
 
   // Count the free slots that the free list already shows, one clock after their release

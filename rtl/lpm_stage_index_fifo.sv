@@ -11,6 +11,7 @@ module lpm_stage_index_fifo #(
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   // Pushes, taken in port order
   input  logic [PUSH_PORTS-1:0]               push_valid,
@@ -91,39 +92,80 @@ module lpm_stage_index_fifo #(
     end
   end
 
+  // Gate the entries and the tail on a push, the head on a pop
+  // Both gates are open in reset, which sets the pointers and a full queue's entries.
+  logic push_clk;
+  logic pop_clk;
+
+  lpm_clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      ((push_valid != '0) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (push_clk)
+  );
+
+  lpm_clock_gate u_pop_gate (
+    .clk         (clk),
+    .enable      ((pop_count != '0) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pop_clk)
+  );
+
   // Move pointers and count
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pop_clk) begin
     if (!rst_n) begin
       head <= DEPTH'(1);
+    end else begin
+      head <= advance(head, SUM_W'(pop_count));
+    end
+  end
+
+  always_ff @(posedge push_clk) begin
+    if (!rst_n) begin
       tail <= DEPTH'(1);
+    end else begin
+      tail <= advance(tail, SUM_W'(push_count));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       count <= START_FULL ? COUNT_W'(DEPTH) : '0;
       ready <= START_FULL ? COUNT_W'(DEPTH) : '0;
     end else begin
-      head <= advance(head, SUM_W'(pop_count));
-      tail <= advance(tail, SUM_W'(push_count));
       count <= count_next;
       ready <= count - COUNT_W'(pop_count);
     end
   end
 
   // Write entries and register the next oldest ones
+  // An entry that no push reaches keeps its value through its own select.
   if (START_FULL) begin : g_start_full
-    always_ff @(posedge clk) begin
+    always_ff @(posedge push_clk) begin
       if (!rst_n) begin
         for (int j = 0; j < DEPTH; j++) begin
           storage[j] <= WIDTH'(j);
         end
+      end else begin
+        storage <= storage_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
         for (int r = 0; r < POP_PORTS; r++) begin
           head_index[r] <= WIDTH'(r);
         end
       end else begin
-        storage <= storage_next;
         head_index <= head_index_next;
       end
     end
   end else begin : g_start_empty
-    always_ff @(posedge clk) begin
+    always_ff @(posedge push_clk) begin
       storage <= storage_next;
+    end
+
+    always_ff @(posedge clk) begin
       head_index <= head_index_next;
     end
   end

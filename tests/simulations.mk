@@ -40,8 +40,8 @@ UNIT_RTL ?= rtl
 UNIT_DIR := $(BUILD)/unit
 UNIT_MODULES_secded := lpm_pkg lpm_secded_encode lpm_secded_decode
 UNIT_MODULES_counter := lpm_counter
-UNIT_MODULES_slot_release := lpm_pkg lpm_node_ram lpm_stage_index_fifo lpm_bank_bid lpm_node_eval lpm_stage
-UNIT_MODELS_slot_release := tb/models/fakeram_256x64.sv
+UNIT_MODULES_slot_release := lpm_pkg lpm_clock_gate lpm_node_ram lpm_stage_index_fifo lpm_bank_bid lpm_node_eval lpm_stage
+UNIT_MODELS_slot_release := tb/models/fakeram_256x64.sv tests/models/ICGx2_ASAP7_75t_R.sv
 
 # A test passes only on a clean exit whose last line is its pass line
 unit: $(addprefix unit/,$(UNIT_TESTS)) $(addprefix unit/,$(GATE_TESTS))

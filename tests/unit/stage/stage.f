@@ -1,4 +1,6 @@
 ../../../rtl/lpm_pkg.sv
+../../../rtl/lpm_clock_gate.sv
+../../../tests/models/ICGx2_ASAP7_75t_R.sv
 ../../../rtl/lpm_node_ram.sv
 ../../../rtl/lpm_stage_index_fifo.sv
 ../../../rtl/lpm_bank_bid.sv

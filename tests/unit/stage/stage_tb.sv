@@ -22,6 +22,7 @@ module stage_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
 
   logic [RING_LANES-1:0]          ring_in_valid = '0;
   logic [RING_LANES*LOOKUP_W-1:0] ring_in_data = '0;
