@@ -6,6 +6,7 @@ module lpm_bid_queue
   parameter int DEPTH = 8
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  reset,
 
   // Bids from the root lookup
@@ -28,6 +29,7 @@ module lpm_bid_queue
   logic                      send;
   logic                      credit_in;
   logic [CREDIT_COUNT_W-1:0] credits;
+  logic                      link_clk;
 
   // Queue bids
   lpm_queue #(
@@ -35,6 +37,7 @@ module lpm_bid_queue
     .DEPTH (DEPTH)
   ) u_queue (
     .clk        (clk),
+    .scan_en    (scan_en),
     .clear      (reset),
     .push       (push),
     .push_data  ({push_stage, push_lookup}),
@@ -74,11 +77,17 @@ module lpm_bid_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      bid_stage <= head_data[2 + LOOKUP_W:LOOKUP_W];
-      bid_data <= head_data[LOOKUP_W-1:0];
-    end
+  // Load the link data on a send
+  lpm_clock_gate u_link_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
+    bid_stage <= head_data[2 + LOOKUP_W:LOOKUP_W];
+    bid_data <= head_data[LOOKUP_W-1:0];
   end
 
 endmodule

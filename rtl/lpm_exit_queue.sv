@@ -6,6 +6,7 @@ module lpm_exit_queue
   parameter int ROOT_DEPTH = 8
 ) (
   input  logic                        clk,
+  input  logic                        scan_en,
   input  logic                        reset,
 
   // Exits at the root
@@ -40,6 +41,7 @@ module lpm_exit_queue
   logic                            send_root;
   logic                            send_leave;
   logic                            send;
+  logic                            link_clk;
 
   // Queue root exits
   lpm_queue #(
@@ -47,6 +49,7 @@ module lpm_exit_queue
     .DEPTH (ROOT_DEPTH)
   ) u_root_queue (
     .clk        (clk),
+    .scan_en    (scan_en),
     .clear      (reset),
     .push       (root_push),
     .push_data  (root_exit),
@@ -65,6 +68,7 @@ module lpm_exit_queue
     .DEPTH (LEAVE_DEPTH)
   ) u_leave_queue (
     .clk        (clk),
+    .scan_en    (scan_en),
     .clear      (reset),
     .push       (leave_push),
     .push_data  (leave_data),
@@ -120,10 +124,17 @@ module lpm_exit_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  lpm_clock_gate u_link_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
     if (send_leave) begin
       exit_data <= leave_head;
-    end else if (send_root) begin
+    end else begin
       exit_data <= root_head;
     end
   end

@@ -4,6 +4,7 @@ module lpm_inflight
   import lpm_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          scan_en,
   input  logic                          reset,
   input  logic                          half_reset_core,
   input  logic                          half_edge,
@@ -27,9 +28,18 @@ module lpm_inflight
   logic [COUNT_W-1:0] inflight;
   logic [COUNT_W-1:0] epoch_count [2];
   logic               drain_next;
+  logic               count_clk;
+
+  // Clock the counts on a root read, a result or a reset
+  lpm_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (reset || key_read || result_valid),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
 
   // Count lookups between root read and result
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (reset) begin
       inflight <= '0;
     end else if (key_read && !result_valid) begin
@@ -47,7 +57,7 @@ module lpm_inflight
     assign up = key_read && (key_epoch == value);
     assign down = result_valid && (result_epoch == value);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge count_clk) begin
       if (reset) begin
         epoch_count[value] <= '0;
       end else if (up && !down) begin

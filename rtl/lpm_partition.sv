@@ -157,6 +157,7 @@ module lpm_partition
   // Table access
   lpm_table_access u_table_access (
     .clk                (core_clk),
+    .scan_en            (scan_en),
     .reset              (core_reset),
     .tbl_valid          (tbl_valid),
     .tbl_op             (tbl_op),
@@ -188,6 +189,7 @@ module lpm_partition
     .EXIT_DEPTH (ROOT_EXIT_DEPTH)
   ) u_root_lookup (
     .clk               (core_clk),
+    .scan_en           (scan_en),
     .reset             (core_reset),
     .key_valid         (key_valid),
     .key_dst           (key_dst),
@@ -212,6 +214,7 @@ module lpm_partition
   // In-flight and epoch counts
   lpm_inflight u_inflight (
     .clk             (core_clk),
+    .scan_en         (scan_en),
     .reset           (core_reset),
     .half_reset_core (half_reset_core),
     .half_edge       (half_edge),
@@ -229,6 +232,7 @@ module lpm_partition
     .DEPTH (BID_DEPTH)
   ) u_bid_queue (
     .clk         (core_clk),
+    .scan_en     (scan_en),
     .reset       (core_reset),
     .push        (bid_push),
     .push_stage  (bid_push_stage),
@@ -272,6 +276,7 @@ module lpm_partition
     .ROOT_DEPTH (ROOT_EXIT_DEPTH)
   ) u_exit_queue (
     .clk         (core_clk),
+    .scan_en     (scan_en),
     .reset       (core_reset),
     .root_push   (exit_push),
     .root_exit   (exit_push_entry),
@@ -288,6 +293,7 @@ module lpm_partition
   lpm_return u_return (
     .core_clk         (core_clk),
     .half_clk         (half_clk),
+    .scan_en          (scan_en),
     .core_reset       (core_reset),
     .half_edge        (half_edge),
     .core_clear       (core_clear),

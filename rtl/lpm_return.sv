@@ -5,6 +5,7 @@ module lpm_return
 (
   input  logic                         core_clk,
   input  logic                         half_clk,
+  input  logic                         scan_en,
   input  logic                         core_reset,
   input  logic                         half_edge,
   input  logic                         core_clear,
@@ -33,15 +34,16 @@ module lpm_return
   localparam int POINTER_W = $clog2(DEPTH) + 1;
   localparam int ENTRY_W = TAG_W + NEXT_HOP_W + 2;
 
-  result_t              result;
-  logic [ENTRY_W-1:0]   entries [DEPTH];
-  logic                 result_write;
-  logic [POINTER_W-1:0] write_pointer;
-  logic [POINTER_W-1:0] write_pointer_next;
-  logic [POINTER_W-1:0] write_pointer_view;
-  logic [POINTER_W-1:0] read_pointer;
-  logic                 result_available;
-  logic [ENTRY_W-1:0]   head;
+  result_t                       result;
+  logic                          result_clk;
+  logic [DEPTH-1:0][ENTRY_W-1:0] entries;
+  logic                          result_write;
+  logic [POINTER_W-1:0]          write_pointer;
+  logic [POINTER_W-1:0]          write_pointer_next;
+  logic [POINTER_W-1:0]          write_pointer_view;
+  logic [POINTER_W-1:0]          read_pointer;
+  logic                          result_available;
+  logic [ENTRY_W-1:0]            head;
 
   // Register the result link
   always_ff @(posedge core_clk) begin
@@ -52,10 +54,15 @@ module lpm_return
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (ret_valid) begin
-      result <= ret_data;
-    end
+  lpm_clock_gate u_result_gate (
+    .clk         (core_clk),
+    .enable      (ret_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result <= ret_data;
   end
 
   assign result_epoch = result.epoch;
@@ -64,9 +71,24 @@ module lpm_return
   assign result_write = result_valid && !drop && !core_clear;
   assign write_pointer_next = write_pointer + POINTER_W'(result_write);
 
-  always_ff @(posedge core_clk) begin
-    if (result_write) begin
-      entries[write_pointer[POINTER_W-2:0]] <= {result.tag, result.data, result.status};
+  // Store results, one clock gate for each entry
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic               entry_write;
+    logic               entry_clk;
+    logic [ENTRY_W-1:0] entry;
+
+    assign entry_write = result_write && (write_pointer[POINTER_W-2:0] == (POINTER_W-1)'(index));
+    assign entries[index] = entry;
+
+    lpm_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {result.tag, result.data, result.status};
     end
   end
 

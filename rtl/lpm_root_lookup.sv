@@ -7,6 +7,7 @@ module lpm_root_lookup
   parameter int EXIT_DEPTH = 8
 ) (
   input  logic                           clk,
+  input  logic                           scan_en,
   input  logic                           reset,
 
   // Oldest key
@@ -44,6 +45,10 @@ module lpm_root_lookup
   logic [ROOT_W-1:0]  ram_data;
   logic               space;
   logic [2:0]         pending;
+  logic               read_clk;
+  logic               entry_clk;
+  logic               entry_key_clk;
+  logic               push_clk;
 
   logic               read_lookup;
   logic               read_table;
@@ -67,12 +72,13 @@ module lpm_root_lookup
   assign ram_address = root_access_valid ? root_access_index : key_dst[31:24];
 
   lpm_root_ram u_root (
-    .clk   (clk),
-    .ce    (ram_enable),
-    .we    (ram_write),
-    .addr  (ram_address),
-    .wdata (root_access_wdata),
-    .rdata (ram_data)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_enable),
+    .we      (ram_write),
+    .addr    (ram_address),
+    .wdata   (root_access_wdata),
+    .rdata   (ram_data)
   );
 
   // Track reads in the SRAM
@@ -86,12 +92,17 @@ module lpm_root_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (key_take) begin
-      read_dst <= key_dst[23:0];
-      read_tag <= key_tag;
-      read_epoch <= epoch;
-    end
+  lpm_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (key_take),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_dst <= key_dst[23:0];
+    read_tag <= key_tag;
+    read_epoch <= epoch;
   end
 
   // Capture the root entry
@@ -105,18 +116,28 @@ module lpm_root_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_lookup || read_table) begin
-      entry <= ram_data;
-    end
+  lpm_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (read_lookup || read_table),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry <= ram_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_lookup) begin
-      entry_dst <= read_dst;
-      entry_tag <= read_tag;
-      entry_epoch <= read_epoch;
-    end
+  lpm_clock_gate u_entry_key_gate (
+    .clk         (clk),
+    .enable      (read_lookup),
+    .test_enable (scan_en),
+    .gated_clk   (entry_key_clk)
+  );
+
+  always_ff @(posedge entry_key_clk) begin
+    entry_dst <= read_dst;
+    entry_tag <= read_tag;
+    entry_epoch <= read_epoch;
   end
 
   assign root_read_data = entry;
@@ -125,6 +146,14 @@ module lpm_root_lookup
   assign entry_parity_error = ^entry;
   assign entry_subtrie = (entry.kind == ROOT_SUBTRIE);
   assign entry_result = (entry.kind == ROOT_RESULT);
+
+  // Load the bid and exit entries of each root read
+  lpm_clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      (entry_lookup),
+    .test_enable (scan_en),
+    .gated_clk   (push_clk)
+  );
 
   // Send subtries to the bid queue
   always_ff @(posedge clk) begin
@@ -135,19 +164,17 @@ module lpm_root_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_lookup) begin
-      bid_push_stage <= entry.stage;
-      bid_push_lookup.epoch <= entry_epoch;
-      bid_push_lookup.best_ptr <= entry.best_ptr;
-      bid_push_lookup.best_valid <= entry.best_valid;
-      bid_push_lookup.index <= entry.index;
-      bid_push_lookup.bank <= entry.bank;
-      bid_push_lookup.level <= '0;
-      bid_push_lookup.pipe <= '0;
-      bid_push_lookup.tag <= entry_tag;
-      bid_push_lookup.dst <= entry_dst;
-    end
+  always_ff @(posedge push_clk) begin
+    bid_push_stage <= entry.stage;
+    bid_push_lookup.epoch <= entry_epoch;
+    bid_push_lookup.best_ptr <= entry.best_ptr;
+    bid_push_lookup.best_valid <= entry.best_valid;
+    bid_push_lookup.index <= entry.index;
+    bid_push_lookup.bank <= entry.bank;
+    bid_push_lookup.level <= '0;
+    bid_push_lookup.pipe <= '0;
+    bid_push_lookup.tag <= entry_tag;
+    bid_push_lookup.dst <= entry_dst;
   end
 
   // Send results, misses and parity errors to the exit queue
@@ -159,22 +186,20 @@ module lpm_root_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_lookup) begin
-      exit_push_entry.tag <= entry_tag;
-      exit_push_entry.pipe <= '0;
-      exit_push_entry.local_pipe <= 1'b1;
-      exit_push_entry.epoch <= entry_epoch;
-      if (entry_parity_error) begin
-        exit_push_entry.code <= EXIT_ROOT_PARITY;
-        exit_push_entry.ptr <= '0;
-      end else if (entry_result) begin
-        exit_push_entry.code <= EXIT_HIT;
-        exit_push_entry.ptr <= entry.best_ptr;
-      end else begin
-        exit_push_entry.code <= EXIT_MISS;
-        exit_push_entry.ptr <= '0;
-      end
+  always_ff @(posedge push_clk) begin
+    exit_push_entry.tag <= entry_tag;
+    exit_push_entry.pipe <= '0;
+    exit_push_entry.local_pipe <= 1'b1;
+    exit_push_entry.epoch <= entry_epoch;
+    if (entry_parity_error) begin
+      exit_push_entry.code <= EXIT_ROOT_PARITY;
+      exit_push_entry.ptr <= '0;
+    end else if (entry_result) begin
+      exit_push_entry.code <= EXIT_HIT;
+      exit_push_entry.ptr <= entry.best_ptr;
+    end else begin
+      exit_push_entry.code <= EXIT_MISS;
+      exit_push_entry.ptr <= '0;
     end
   end
 
