@@ -25,6 +25,7 @@ module lpm_control
 
   // Core clock
   input  logic                            clk,
+  input  logic                            scan_en,
   input  logic                            core_reset_n,
   input  logic                            half_phase,
   output logic                            control_reset_n,
@@ -124,6 +125,8 @@ module lpm_control
   logic [2:0] first_pipe;
   logic [TAG_W-1:0] first_tag;
   logic [PTR_W-1:0] first_ptr;
+  logic response_clk;
+  logic capture_clk;
 
   // Hold either side while the other is in reset
   always_ff @(posedge half_clk) begin
@@ -188,14 +191,26 @@ module lpm_control
   always_ff @(posedge clk) begin
     if (!control_reset_n) begin
       response_valid <= 1'b0;
-      response_error <= 1'b0;
-      response_rdata <= '0;
     end else if (!half_phase) begin
       response_valid <= serve;
-      if (serve) begin
-        response_error <= read_error;
-        response_rdata <= request_write ? 32'd0 : read_value;
-      end
+    end
+  end
+
+  // Clock the response data only when an access is served
+  lpm_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (!control_reset_n || serve),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!control_reset_n) begin
+      response_error <= 1'b0;
+      response_rdata <= '0;
+    end else begin
+      response_error <= read_error;
+      response_rdata <= request_write ? 32'd0 : read_value;
     end
   end
 
@@ -259,19 +274,21 @@ module lpm_control
     lpm_counter #(
       .STEP_W (1)
     ) u_results_count (
-      .clk   (clk),
-      .clear (clear),
-      .step  (ret_valid[pipe]),
-      .count (results_count[pipe])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .clear   (clear),
+      .step    (ret_valid[pipe]),
+      .count   (results_count[pipe])
     );
 
     lpm_counter #(
       .STEP_W (1)
     ) u_misses_count (
-      .clk   (clk),
-      .clear (clear),
-      .step  (miss_valid[pipe]),
-      .count (misses_count[pipe])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .clear   (clear),
+      .step    (miss_valid[pipe]),
+      .count   (misses_count[pipe])
     );
   end
 
@@ -290,10 +307,11 @@ module lpm_control
     lpm_counter #(
       .STEP_W (4)
     ) u_error_count (
-      .clk   (clk),
-      .clear (clear),
-      .step  (event_sum[kind]),
-      .count (error_count[kind])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .clear   (clear),
+      .step    (event_sum[kind]),
+      .count   (error_count[kind])
     );
   end
 
@@ -301,19 +319,21 @@ module lpm_control
   lpm_counter #(
     .STEP_W (1)
   ) u_rejected_count (
-    .clk   (clk),
-    .clear (clear),
-    .step  (rejected),
-    .count (rejected_count)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .clear   (clear),
+    .step    (rejected),
+    .count   (rejected_count)
   );
 
   lpm_counter #(
     .STEP_W (1)
   ) u_fence_count (
-    .clk   (clk),
-    .clear (clear),
-    .step  (fence_done),
-    .count (fence_count)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .clear   (clear),
+    .step    (fence_done),
+    .count   (fence_count)
   );
 
   // Pick the error to capture: root parity, node parity and uncorrectable errors before
@@ -341,26 +361,36 @@ module lpm_control
   assign take_event = (event_valid != '0) && (!capture_valid || ((capture_kind == 2'd2) && any_severe));
   assign several_events = (event_valid & (event_valid - 1'b1)) != '0;
 
-  // Capture the chosen error, and flag every error that the capture does not hold
-  always_ff @(posedge clk) begin
+  // Capture the chosen error
+  lpm_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (clear || take_event),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (clear) begin
       capture_valid <= 1'b0;
       capture_kind <= '0;
       capture_pipe <= '0;
       capture_tag <= '0;
       capture_ptr <= '0;
-      capture_dropped <= 1'b0;
     end else begin
-      if (take_event) begin
-        capture_valid <= 1'b1;
-        capture_kind <= first_kind;
-        capture_pipe <= first_pipe;
-        capture_tag <= first_tag;
-        capture_ptr <= first_ptr;
-      end
-      if (several_events || (capture_valid && (event_valid != '0))) begin
-        capture_dropped <= 1'b1;
-      end
+      capture_valid <= 1'b1;
+      capture_kind <= first_kind;
+      capture_pipe <= first_pipe;
+      capture_tag <= first_tag;
+      capture_ptr <= first_ptr;
+    end
+  end
+
+  // Flag every error that the capture does not hold
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      capture_dropped <= 1'b0;
+    end else if (several_events || (capture_valid && (event_valid != '0))) begin
+      capture_dropped <= 1'b1;
     end
   end
 

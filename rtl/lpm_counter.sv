@@ -4,6 +4,7 @@ module lpm_counter #(
   parameter int STEP_W = 1
 ) (
   input  logic              clk,
+  input  logic              scan_en,
   input  logic              clear,
   input  logic [STEP_W-1:0] step,
   output logic [31:0]       count
@@ -15,6 +16,9 @@ module lpm_counter #(
   logic [STEP_W-1:0] step_seen;
   logic near_full;
   logic [LOW_W:0] low_sum;
+  logic saturate;
+  logic [31:0] count_next;
+  logic count_clk;
 
   // Register the step, so that its source has the whole clock
   always_ff @(posedge clk) begin
@@ -28,16 +32,22 @@ module lpm_counter #(
   // Add, stopping at the top
   assign near_full = &count[31:LOW_W];
   assign low_sum = {1'b0, count[LOW_W-1:0]} + (LOW_W + 1)'(step_seen);
+  assign saturate = near_full && low_sum[LOW_W];
+  assign count_next = saturate ? '1 : count + 32'(step_seen);
 
-  always_ff @(posedge clk) begin
+  // Clock the count only on a step or a clear
+  lpm_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (clear || (step_seen != '0)),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (clear) begin
       count <= '0;
-    end else if (!near_full) begin
-      count <= count + 32'(step_seen);
-    end else if (low_sum[LOW_W]) begin
-      count[LOW_W-1:0] <= '1;
     end else begin
-      count[LOW_W-1:0] <= low_sum[LOW_W-1:0];
+      count <= count_next;
     end
   end
 

@@ -7,6 +7,7 @@ module lpm_credit_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -22,7 +23,7 @@ module lpm_credit_queue #(
 
   logic [DEPTH-1:0]   write_slot;
   logic [DEPTH-1:0]   read_slot;
-  logic [WIDTH-1:0]   entry [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [COUNT_W-1:0] count;
   logic [COUNT_W-1:0] count_next;
   logic [COUNT_W-1:0] pending;
@@ -46,13 +47,23 @@ module lpm_credit_queue #(
     end
   end
 
-  // Entries carry no reset
+  // Clock each entry only on its own write. Entries carry no reset.
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (push && write_slot[slot]) begin
-        entry[slot] <= push_data;
-      end
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
+
+    lpm_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && write_slot[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_data;
     end
+
+    assign entries[slot] = entry;
   end
 
   // Occupancy
@@ -72,7 +83,7 @@ module lpm_credit_queue #(
   always_comb begin
     head_slow = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      head_slow = head_slow | ({WIDTH{read_slot[slot]}} & entry[slot]);
+      head_slow = head_slow | ({WIDTH{read_slot[slot]}} & entries[slot]);
     end
   end
 
@@ -85,7 +96,7 @@ module lpm_credit_queue #(
   always_comb begin
     after_data = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      after_data = after_data | ({WIDTH{after_slot[slot]}} & entry[slot]);
+      after_data = after_data | ({WIDTH{after_slot[slot]}} & entries[slot]);
     end
   end
 

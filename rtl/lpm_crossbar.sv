@@ -5,6 +5,7 @@ module lpm_crossbar
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   // Bids, one link per partition
   input  logic [STAGES-1:0]               bid_valid,
@@ -69,6 +70,7 @@ module lpm_crossbar
     ) u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .push       (bid_valid[link]),
       .push_data  ({bid_data[link*LOOKUP_W +: LOOKUP_W], bid_stage[link*3 +: 3]}),
       .pop        (grant[link]),

@@ -5,6 +5,7 @@ module lpm_result_table
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   // Exits, one link per partition
   input  logic [STAGES-1:0]               exit_valid,
@@ -121,6 +122,7 @@ module lpm_result_table
     ) u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .push       (exit_valid[link]),
       .push_data  ({arriving.tag, arriving.epoch, arriving.ptr[7:0], arriving.ptr[PTR_W-1:8],
                     arriving.code, arriving.local_pipe, arriving.pipe}),
@@ -271,12 +273,13 @@ module lpm_result_table
     assign bank_addr[bank] = access_here ? ram_access_ptr[RESULT_INDEX_W-1:0] : read_index;
 
     lpm_result_ram u_bank (
-      .clk   (clk),
-      .ce    (bank_ce[bank]),
-      .we    (bank_we[bank]),
-      .addr  (bank_addr[bank]),
-      .wdata (ram_access_wdata),
-      .rdata (bank_rdata[bank])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (bank_ce[bank]),
+      .we      (bank_we[bank]),
+      .addr    (bank_addr[bank]),
+      .wdata   (ram_access_wdata),
+      .rdata   (bank_rdata[bank])
     );
 
     one_read_per_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -608,6 +608,7 @@ module takahe_lpm
   lpm_crossbar u_crossbar (
     .clk        (clk),
     .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
     .bid_valid  (bid_valid),
     .bid_stage  (bid_stage),
     .bid_data   (bid_data),
@@ -621,6 +622,7 @@ module takahe_lpm
   lpm_result_table u_results (
     .clk              (clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .exit_valid       (exit_valid),
     .exit_data        (exit_data),
     .exit_credit      (exit_credit),
@@ -646,6 +648,7 @@ module takahe_lpm
     .upd_ready        (upd_ready),
     .upd_data         (upd_data),
     .clk              (clk),
+    .scan_en          (scan_en),
     .core_reset_n     (core_reset_n),
     .control_reset_n  (control_reset_n),
     .update_phase     (update_phase),
@@ -704,6 +707,7 @@ module takahe_lpm
     .axi_rdata       (axi_rdata),
     .axi_rresp       (axi_rresp),
     .clk             (clk),
+    .scan_en         (scan_en),
     .core_reset_n    (core_reset_n),
     .half_phase      (half_phase),
     .control_reset_n (control_reset_n),

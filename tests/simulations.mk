@@ -39,7 +39,8 @@ $(addprefix bench/,$(BENCH_RUNS)): bench/%:
 UNIT_RTL ?= rtl
 UNIT_DIR := $(BUILD)/unit
 UNIT_MODULES_secded := lpm_pkg lpm_secded_encode lpm_secded_decode
-UNIT_MODULES_counter := lpm_counter
+UNIT_MODULES_counter := lpm_clock_gate lpm_counter
+UNIT_MODELS_counter := tests/models/ICGx2_ASAP7_75t_R.sv
 UNIT_MODULES_slot_release := lpm_pkg lpm_node_ram lpm_stage_index_fifo lpm_bank_bid lpm_node_eval lpm_stage
 UNIT_MODELS_slot_release := tb/models/fakeram_256x64.sv
 

@@ -6,6 +6,7 @@ module counter_tb;
   timeprecision 1ps;
 
   logic clk = 1'b0;
+  logic scan_en = 1'b0;
   logic clear = 1'b1;
   logic [3:0] step = '0;
   logic [3:0] previous;
@@ -22,19 +23,21 @@ module counter_tb;
   lpm_counter #(
     .STEP_W (4)
   ) dut (
-    .clk   (clk),
-    .clear (clear),
-    .step  (step),
-    .count (count)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .clear   (clear),
+    .step    (step),
+    .count   (count)
   );
 
   lpm_counter #(
     .STEP_W (1)
   ) dut_single (
-    .clk   (clk),
-    .clear (clear),
-    .step  (single_step),
-    .count (single_count)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .clear   (clear),
+    .step    (single_step),
+    .count   (single_count)
   );
 
   always #444 clk = !clk;

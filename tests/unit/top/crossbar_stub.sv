@@ -5,6 +5,7 @@ module lpm_crossbar
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic [STAGES-1:0]               bid_valid,
   input  logic [STAGES*3-1:0]             bid_stage,
   input  logic [STAGES*LOOKUP_W-1:0]      bid_data,

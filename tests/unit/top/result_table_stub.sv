@@ -5,6 +5,7 @@ module lpm_result_table
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic [STAGES-1:0]               exit_valid,
   input  logic [STAGES*EXIT_W-1:0]        exit_data,
   output logic [STAGES-1:0]               exit_credit,

@@ -17,6 +17,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
   "$RTL/lpm_top_clocks.sv" \
   "$RTL/lpm_update_fifo.sv" "$RTL/lpm_update_engine.sv" "$RTL/lpm_secded_encode.sv" \
   "$RTL/lpm_axi_slave.sv" "$RTL/lpm_counter.sv" "$RTL/lpm_control.sv" \
+  "$RTL/lpm_clock_gate.sv" "$REPO/tests/models/ICGx2_ASAP7_75t_R.sv" \
   "$RTL/takahe_lpm.sv" \
   "$HERE/partition_stub.sv" "$HERE/crossbar_stub.sv" "$HERE/result_table_stub.sv" \
   "$HERE/top_tb.sv" \
@@ -24,7 +25,8 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
   > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }
 
 verilator --binary -Wno-fatal -Wno-lint -Wno-style --top-module counter_tb \
-  --Mdir "$BUILD/counter" -o counter_tb "$RTL/lpm_counter.sv" "$HERE/counter_tb.sv" \
+  --Mdir "$BUILD/counter" -o counter_tb "$RTL/lpm_clock_gate.sv" "$REPO/tests/models/ICGx2_ASAP7_75t_R.sv" \
+  "$RTL/lpm_counter.sv" "$HERE/counter_tb.sv" \
   > "$BUILD/counter_build.log" 2>&1 || { tail -30 "$BUILD/counter_build.log"; exit 1; }
 
 echo "running"

@@ -22,6 +22,7 @@ module tb_crossbar;
 
   logic                         clk;
   logic                         rst_n;
+  logic                         scan_en = 1'b0;
   logic [STAGES-1:0]            bid_valid;
   logic [STAGES*3-1:0]          bid_stage;
   logic [STAGES*LOOKUP_W-1:0]   bid_data;

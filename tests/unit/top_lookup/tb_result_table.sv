@@ -22,6 +22,7 @@ module tb_result_table;
 
   logic                            clk;
   logic                            rst_n;
+  logic                            scan_en = 1'b0;
   logic [STAGES-1:0]               exit_valid;
   logic [STAGES*EXIT_W-1:0]        exit_data;
   logic [STAGES-1:0]               exit_credit;
