@@ -9,7 +9,6 @@ module lpm_bank_bid
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
-  input  logic                             scan_en,
 
   // Table access, ahead of lookups
   input  logic                             access_valid,
@@ -63,7 +62,6 @@ module lpm_bank_bid
   logic [PORTS-1:0]   last_wait;
   logic               any_wait;
   logic               list_drained;
-  logic               head_clk;
 
   logic [INDEX_W-1:0] arrival_first_index;
   logic [3:0]         arrival_first_nibble;
@@ -184,32 +182,19 @@ module lpm_bank_bid
     end
   end
 
-  // Move the head
-  // The gate leaves out the clocks on which the list is empty and no arrival waits. The
-  // head is read only while the list holds a lookup, so it need not load there.
-  lpm_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (grant_head || (list_drained && any_wait)),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
+  // Move the head and tail
+  always_ff @(posedge clk) begin
     if (list_drained) begin
       head_slot <= wait_first_slot;
       head_index <= wait_first_index;
       head_nibble <= wait_first_nibble;
       head_last <= wait_first_last;
-    end else begin
+    end else if (grant_head) begin
       head_slot <= refill_slot;
       head_index <= refill_index;
       head_nibble <= refill_nibble;
       head_last <= refill_last;
     end
-  end
-
-  // Move the tail
-  always_ff @(posedge clk) begin
     if (any_wait) begin
       tail_slot <= wait_last_slot;
     end

@@ -424,7 +424,6 @@ module lpm_stage
     lpm_bank_bid u_bid (
       .clk            (clk),
       .rst_n          (rst_n),
-      .scan_en        (scan_en),
       .access_valid   (access_valid && (access_bank == BANK_W'(b))),
       .access_write   (access_write),
       .access_index   (access_index),
