@@ -5,10 +5,11 @@ SIM_SOURCES ?= tb/sources.f
 BENCH_FILES ?= tb/lpm_bench_pkg.sv tb/takahe_lpm_tb.sv
 UNIT_TESTS := secded counter slot_release
 GATE_TESTS := clock_gate clock_gate_verilator clock_gate_race
+LOOKUP_TESTS := crossbar result_table
 BENCH_RUNS := workload latency change saturate errors axi reset_core reset_half reset_update reset_together reset_sweep scan
 SIMULATION_DIR ?= $(BUILD)/simulation
 
-.PHONY: simulations phase xcheck bench $(addprefix bench/,$(BENCH_RUNS)) unit $(addprefix unit/,$(UNIT_TESTS)) $(addprefix unit/,$(GATE_TESTS))
+.PHONY: simulations phase xcheck bench $(addprefix bench/,$(BENCH_RUNS)) unit $(addprefix unit/,$(UNIT_TESTS)) $(addprefix unit/,$(GATE_TESTS)) $(addprefix unit/,$(LOOKUP_TESTS))
 
 simulations: phase xcheck bench
 
@@ -45,7 +46,7 @@ UNIT_MODULES_slot_release := lpm_pkg lpm_clock_gate lpm_node_ram lpm_stage_index
 UNIT_MODELS_slot_release := tb/models/fakeram_256x64.sv tests/models/ICGx2_ASAP7_75t_R.sv
 
 # A test passes only on a clean exit whose last line is its pass line
-unit: $(addprefix unit/,$(UNIT_TESTS)) $(addprefix unit/,$(GATE_TESTS))
+unit: $(addprefix unit/,$(UNIT_TESTS)) $(addprefix unit/,$(GATE_TESTS)) $(addprefix unit/,$(LOOKUP_TESTS))
 $(addprefix unit/,$(UNIT_TESTS)): unit/%: tests/unit/top/%_tb.sv
 	@mkdir -p $(UNIT_DIR)
 	@echo "unit testbench $*"
@@ -88,3 +89,15 @@ unit/clock_gate_race:
 	    if grep -q "CLOCK_GATE FAIL" $(UNIT_DIR)/clock_gate_race/$$log.log; then echo "unit clock_gate_race: $$log fails, as it must"; \
 	    else echo "unit clock_gate_race: $$log does not fail on the racing gate"; exit 1; fi; \
 	  done
+
+# Crossbar and result table
+# Each runs its module against a model of its neighbours; the pass line is the last.
+UNIT_MODULES_crossbar := lpm_pkg lpm_clock_gate lpm_credit_queue lpm_crossbar
+UNIT_MODULES_result_table := lpm_pkg lpm_clock_gate lpm_credit_queue lpm_secded_encode lpm_secded_decode lpm_result_ram lpm_result_table
+UNIT_MODELS_result_table := tests/unit/top_lookup/fakeram7_2048x39.sv
+$(addprefix unit/,$(LOOKUP_TESTS)): unit/%: tests/unit/top_lookup/tb_%.sv
+	@mkdir -p $(UNIT_DIR)
+	@echo "unit testbench $*"
+	@$(simulate) $(patsubst %,$(UNIT_RTL)/%.sv,$(UNIT_MODULES_$*)) $(GATE_MODEL) $(UNIT_MODELS_$*) $< --top tb_$* --seed 1 > $(UNIT_DIR)/$*.log 2>&1; \
+	  status=$$?; echo "unit $*: $$(grep -E "PASS|FAIL" $(UNIT_DIR)/$*.log | tail -1)"; \
+	  test $$status -eq 0 && test "$$(tail -1 $(UNIT_DIR)/$*.log)" = "PASS tb_$*"
