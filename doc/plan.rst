@@ -718,6 +718,116 @@ In RTL simulation the gated clock must rise in the same scheduling step as
 the clock, so that a gated register takes the values that ungated registers
 held before the edge, as the chip does.
 
+Gated groups
+~~~~~~~~~~~~
+
+Each partition has 122 gates and the top 108. Every gate's ``test_enable``
+is ``scan_en``. A reset in the enable is named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 36 30
+
+   * - Gate
+     - Count
+     - Registers behind each gate (flops)
+     - Enable
+   * - ``u_stage.g_slot[s].u_key_gate``
+     - 24
+     - ``slot_key``, ``slot_nibble``, ``slot_last`` of slot *s* (49)
+     - An arrival writes slot *s*
+   * - ``u_stage.g_slot[s].u_walk_gate``
+     - 24
+     - ``slot_walk``, ``slot_parity_error`` of slot *s* (29)
+     - An arrival or an evaluation writes slot *s*
+   * - ``u_stage.u_link_gate``
+     - 1
+     - ``slot_link`` of every slot (120); each slot keeps its own select
+     - Any slot's link is written
+   * - ``u_stage.u_read_data_gate``
+     - 1
+     - ``node_access_rdata`` (64)
+     - A table read returns
+   * - ``u_stage.u_free``, ``u_east_queue``, ``u_exit_queue``: ``u_push_gate``
+     - 3
+     - ``storage`` and ``tail`` (144); each entry keeps its select
+     - A push, or the core reset
+   * - The same queues: ``u_pop_gate``
+     - 3
+     - ``head`` (24)
+     - A pop, or the core reset
+   * - ``u_stage.g_bank[b].u_ram.u_clock_gate``
+     - 4
+     - The node bank's clock pin
+     - The bank's ``ce``
+   * - ``u_return.g_entry[e].u_gate``
+     - 32
+     - Return entry *e* (50)
+     - A result is written at entry *e*
+   * - ``u_return.u_result_gate``
+     - 1
+     - ``result`` (51)
+     - A result arrives on the ring
+   * - ``u_bid_queue.u_queue.g_entry[e]``, ``u_exit_queue.u_root_queue.g_entry[e]``, ``u_exit_queue.u_leave_queue.g_entry[e]``
+     - 8, 8, 4
+     - Queue entry *e* (75, 37, 37)
+     - A push at entry *e*
+   * - ``u_bid_queue.u_link_gate``, ``u_exit_queue.u_link_gate``
+     - 1, 1
+     - The outgoing link data (75, 37)
+     - A send
+   * - ``u_root_lookup``: ``u_read_gate``, ``u_entry_gate``, ``u_entry_key_gate``, ``u_push_gate``
+     - 4
+     - Lookup key fields (41), the root entry (32), its key fields (41), the bid and exit pushes (112)
+     - A key is taken; a root read; a lookup read; a lookup entry
+   * - ``u_root_lookup.u_root.u_gate``
+     - 1
+     - The root SRAM's clock pin
+     - The SRAM's ``ce``
+   * - ``u_table_access.u_read_data_gate``
+     - 1
+     - ``tbl_rdata`` (64)
+     - A root or node read returns
+   * - ``u_inflight.u_count_gate``
+     - 1
+     - ``inflight`` and the two epoch counts (18); each keeps its own select
+     - A root read or a result, or the core reset
+   * - ``u_results.g_bank[b].u_bank.u_ram_gate`` (top)
+     - 8
+     - The result bank's clock pin
+     - The bank's ``ce``
+   * - ``u_results.g_input[p].u_queue.g_entry[s]`` (top)
+     - 48
+     - Result queue entry (37)
+     - A push at entry *s*
+   * - ``u_crossbar.g_buffer[p].u_queue.g_entry[s]`` (top)
+     - 24
+     - Bid buffer entry (75)
+     - A push at entry *s*
+   * - ``u_count_gate`` of each ``lpm_counter`` (top)
+     - 22
+     - The count (32)
+     - A step, or its clear
+   * - ``u_control.u_response_gate`` (top)
+     - 1
+     - ``response_rdata``, ``response_error`` (33)
+     - A register access is served, or the control reset
+   * - ``u_control.u_capture_gate`` (top)
+     - 1
+     - The error capture (36)
+     - An error is taken, or its clear
+   * - ``u_engine``: ``u_port_gate``, ``u_write_gate``, ``u_pending_gate``, ``u_rdata_gate`` (top)
+     - 4
+     - Table port fields (28), write data (103), pending read (29), read data (64)
+     - A grant; an engine grant; a read start; read data returns, or the control reset
+
+Left ungated, besides the groups that the rules exclude, are groups that
+load on nearly every clock (``arrival``, ``leave_data``, the banks' wait-list
+heads, the queues' ``head_index``, the crossbar's ``head_wait`` and
+``pair_order``, and the result queues' ``head_fast``), groups under 8 flops,
+and the partition's table write registers, which are the partition's end of
+the equal-depth root-write pipelines.
+
 Resets
 ======
 

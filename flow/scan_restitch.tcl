@@ -108,10 +108,15 @@ proc trace_own_chain {index} {
     set net $head_net
     set driver [driver_of $net]
     set buffers {}
-    while {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set inversions 0
+    while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
       lappend buffers [$driver getInst]
+      incr inversions [string match INV* [[[$driver getInst] getMaster] getName]]
       set net [[[$driver getInst] findITerm A] getNet]
       set driver [driver_of $net]
+    }
+    if {$inversions % 2} {
+      error "scan order: chain $index inverts between flops at [[lindex $buffers 0] getName]"
     }
     if {$driver eq "NULL"} {
       if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_in\[$index\]"] < 0} {
@@ -161,6 +166,9 @@ foreach bterm [$block getBTerms] {
   lassign $traced flops head_net tail_pin between end_latch
 
   # Take out the buffers between flops
+  # Inverter pairs that repair put between two flops go once the chain no longer needs them.
+  set inverters [lmap cell $between {expr {[string match INV* [[$cell getMaster] getName]] ? $cell : [continue]}}]
+  set between [lmap cell $between {expr {[string match INV* [[$cell getMaster] getName]] ? [continue] : $cell}}]
   foreach buffer $between {
     set input_net [[$buffer findITerm A] getNet]
     set output_net [[output_of $buffer] getNet]
@@ -247,6 +255,23 @@ foreach bterm [$block getBTerms] {
   }
   $tail_pin disconnect
   $tail_pin connect $previous
+
+  # Take out the inverters that drive nothing now
+  set swept 1
+  while {$swept} {
+    set swept 0
+    foreach inverter $inverters {
+      if {$inverter eq ""} continue
+      set output_net [[output_of $inverter] getNet]
+      if {[llength [lmap iterm [$output_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] || [llength [$output_net getBTerms]]} continue
+      set inverters [lmap cell $inverters {expr {$cell eq $inverter ? [continue] : $cell}}]
+      odb::dbInst_destroy $inverter
+      odb::dbNet_destroy $output_net
+      incr removed
+      set swept 1
+      break
+    }
+  }
 
   # Clock the chain's closing lockup latch from its new last flop
   if {$end_latch ne ""} {
