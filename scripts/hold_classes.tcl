@@ -385,3 +385,12 @@ if {$total != [dict size $hold_cells]} {
   error "hold classes: $total of [dict size $hold_cells] hold cells classed"
 }
 puts "hold classes: report written to $::env(REPORT)"
+
+# Hold the count to its goal
+if {[info exists ::env(HOLD_CELL_GOAL)]} {
+  if {$total > $::env(HOLD_CELL_GOAL)} {
+    puts "hold classes: $total hold cells, over the goal of $::env(HOLD_CELL_GOAL)"
+    exit 1
+  }
+  puts "hold classes: $total hold cells, within the goal of $::env(HOLD_CELL_GOAL)"
+}

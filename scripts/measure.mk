@@ -91,6 +91,11 @@ $(addsuffix /inserted_cells,$(LEVELS)): %/inserted_cells: $(BUILD)/%/$(MEASURE_S
 # HOLD_BUILD names the build whose databases are read, so an earlier release's build can be
 # read in place while the report goes to this build.
 HOLD_BUILD ?= $(BUILD)
+
+# The goal comes from release 1.2's class reading: 617 loads still need delay on the
+# extracted wires once the chains pass between the trees through lockup latches, one delay
+# cell each but for 10 that take two, so about 627 cells (runs/hold_classes.rst).
+HOLD_CELL_GOAL ?= 630
 hold_report = $(BUILD)/measure/lpm_partition$(if $(filter-out final,$(MEASURE_STAGE)),_$(MEASURE_STAGE))_hold_classes
 lpm_partition/hold_classes: $(HOLD_BUILD)/lpm_partition/$(MEASURE_STAGE).odb $(HOLD_BUILD)/lpm_partition/cts.odb scripts/hold_classes.tcl
 	@mkdir -p $(BUILD)/measure
@@ -98,7 +103,7 @@ lpm_partition/hold_classes: $(HOLD_BUILD)/lpm_partition/$(MEASURE_STAGE).odb $(H
 	@DESIGN=lpm_partition SDC=constraints/lpm_partition.func.sdc LIST_ONLY=1 DATABASE=$(HOLD_BUILD)/lpm_partition/cts.odb \
 	  REPORT=$(hold_report).cts_cells.txt $(call layout,scripts/hold_classes.tcl) > $(hold_report).cts_cells.log 2>&1 \
 	  || (tail -20 $(hold_report).cts_cells.log; false)
-	@DESIGN=lpm_partition SDC=constraints/lpm_partition.func.sdc DATABASE=$< CTS_CELLS=$(hold_report).cts_cells.txt \
+	@DESIGN=lpm_partition SDC=constraints/lpm_partition.func.sdc DATABASE=$< CTS_CELLS=$(hold_report).cts_cells.txt HOLD_CELL_GOAL=$(HOLD_CELL_GOAL) \
 	  REPORT=$(hold_report).rpt $(call layout,scripts/hold_classes.tcl) > $(hold_report).log 2>&1 || (tail -20 $(hold_report).log; false)
 	@tail -1 $(hold_report).log
 

@@ -57,7 +57,7 @@ def module_of(instance, cell):
         return "clock tree"
     if cell.startswith(("FILLER", "DECAP", "TAPCELL")):
         return "fill and taps"
-    return "buffers outside the modules"
+    return "gates and buffers named by no module"
 
 
 def group_of(instance):
@@ -185,7 +185,7 @@ def main():
         print(f"{label:<24}  {figures[key]:10.3f}")
     print("========================  ==========")
     print()
-    print("By module (cells of the netlist, without the fixed macro power):")
+    print("By module, from the instance names (flops, macros and named cells; synthesis names its gates by no module), without the fixed macro power:")
     print()
     print("====================================  =======  ==========")
     print("Module                                Cells    mW")

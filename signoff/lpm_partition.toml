@@ -80,3 +80,9 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Power at the bench workload, from release 1.2's breakdown (runs/power_release_1_2.rst):
+# 39.49 mW less the 12.46 mW that the memories' gated clock pins save, plus the gates' own
+[[goal]]
+figure = "power_mw"
+max = 28.0

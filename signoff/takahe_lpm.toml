@@ -68,3 +68,10 @@ reason = "the control registers are whole 32-bit words at word addresses, so the
 what = "unread_input"
 names = ["upd_data[63]", "upd_data[64]", "upd_data[65]", "upd_data[66]", "upd_data[67]", "upd_data[68]", "upd_data[69]", "upd_data[70]", "upd_data[71]", "upd_data[72]", "upd_data[73]", "upd_data[74]", "upd_data[75]", "upd_data[76]", "upd_data[77]"]
 reason = "update word bits 77 to 63 belong to no field of any command"
+
+# Power at the bench workload, from release 1.2's breakdown (runs/power_release_1_2.rst):
+# eight partitions at their goal, and the top's own 72.7 mW less the 20.1 mW that the result
+# banks' gated clock pins save, plus the gates' own
+[[goal]]
+figure = "power_mw"
+max = 280.0
