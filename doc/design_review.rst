@@ -255,6 +255,108 @@ model report meets its limits. Entries marked planned are not built yet.
      - Top unit bench (a root read just as the flip lands holds the fence,
        and the fence waits for every partition) and ``test=change``
 
+Review of the clock gating change
+=================================
+
+Release 1.3 changes the clocking: core-clock register groups and the SRAMs'
+clock pins are gated, and the partition's chains pass between the core and
+half trees through lockup latches. Rows G1 and G2 were found in the plan of
+the change before any RTL was written. Rows C1 to C5 come from a review of
+the changed specification by a reviewer who had no part in it and had only
+the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - A gate on the half clock whose enable holds the core-clocked half
+       reset. The reset is released on core edge E, which is also a half
+       edge. In RTL simulation the divider register raises ``half_clk`` in
+       the same update as the reset, so the gate's latch still holds the
+       reset's enable while the registers behind it see the reset gone and,
+       with no hold multiplexer, load their raw input: the key FIFO's write
+       pointer steps with no push, and a stale key returns with a tag never
+       sent. The chip clears the pointer.
+     - serious
+     - Only core-clock registers and SRAMs are gated. Half-clock and
+       update-clock registers stay ungated, so no gate takes its enable and
+       its data on different sides of the divided clock's race.
+     - The clock gate unit testbench (``make unit``: enable, data and a
+       reset release change on the gated edge, in the simulator and in a
+       Verilator build, and both fail on a gate that races) and the bench's
+       reset runs on the gated RTL
+   * - G2
+     - The rule of a bare AND gate (enable stable while the clock is high)
+       fails every enable launched at edge E, which changes inside the high
+       phase. The kit's gate latches its enable at the rising edge instead,
+       and the enable then reaches the gate *d*\ :sub:`g` earlier than the
+       register's input did.
+     - serious
+     - The enable has a setup and a hold check against the rising edge at
+       the gate, and its budget is 888.9 ps less *d*\ :sub:`g`, the skew,
+       25 ps and the gate's setup (specification, section Clock gating).
+     - The sign-off's gating slack at every corner in both modes, and the
+       clock report's gate arrivals
+   * - C1
+     - The counters and the error capture sit behind gates whose enables
+       the specification gave as "a step, or its clear" with no reset. Held
+       in the half reset with the pipes idle, a counter would keep its
+       count.
+     - serious
+     - The counters' clear is the half reset's core copy or a write of
+       ``CONTROL`` bit 8, and it is in each gate's enable, so the RTL
+       clears them. The specification now names the resets in those
+       enables and defines the control reset.
+     - ``test=reset_half`` on the gated RTL, which reads ``FENCE_COUNT``
+       after each half reset against the fences sent since
+   * - C2
+     - The outgoing bid and exit link data, the return link's receiving
+       register and ``tbl_rdata`` were gated, against the rule that link
+       registers stay free. The return register's enable would come from
+       the ``ret_valid`` port, with 888.9 - 600 - 25 - 100 - *d*\ :sub:`g`
+       ps for the port buffer, the wire and the gate.
+     - minor
+     - Every link register at both ends of each link stays ungated, the
+       engine's table port and read data among them, so no enable comes
+       from a port.
+     - The gated groups of the specification, and the sign-off's gating
+       slack
+   * - C3
+     - The enable budget gave no figure for *d*\ :sub:`g`, and gates of
+       over 100 flops need a buffer level behind them, which adds to it.
+     - minor
+     - *d*\ :sub:`g` is what the built tree gives. The clock report lists
+       each gate's arrival, and the sign-off's gating slack judges every
+       enable.
+     - The clock report and the sign-off's slack check
+   * - C4
+     - The budget of 200 ps from a partition clock pin to its registers did
+       not say where a register gate's delay goes, and the crossing skew
+       had about 20 ps in hand.
+     - minor
+     - The tree builder balances the registers behind gates with the rest,
+       and gates sit at the leaf level, so a gate's delay is inside the
+       budget. Insertion and skew are measured at every register, gated or
+       not.
+     - The clock report (insertion, partition and block skew, crossing
+       skew) of the release run
+   * - C5
+     - With ``test_enable`` tied to ``scan_en`` the SRAMs take every scan
+       edge, with enables, addresses and data from shifting registers, so
+       shifting can write any table word. The specification implied that
+       the tables survive.
+     - minor
+     - As in earlier releases, which clocked the SRAMs on every edge, the
+       tables do not survive a scan session. The specification now says to
+       load them again after it.
+     - Specification, section Modes and scan
+
 Mutants left by the sign-off
 ============================
 

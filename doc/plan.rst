@@ -706,11 +706,18 @@ and the tree behind it), so an enable path has 888.9 ps less *d*\ :sub:`g`,
 the skew, 25 ps of uncertainty and the gate's setup (58 to 100 ps at SS),
 where a hold multiplexer's select had the whole cycle less the flop's
 setup. A change of ``enable`` launched by an edge acts on the next edge, as
-a hold multiplexer's select did.
+a hold multiplexer's select did. *d*\ :sub:`g` is what the built tree gives:
+the clock report lists each gate's clock arrival against its registers',
+and the sign-off's gating slack checks every enable at every corner in
+both modes. No enable comes straight from a port, because the link
+registers are not gated.
 
 The tree is built through the gates, and gates stand beside their
-registers. Insertion delay and skew are measured at every register, gated
-or not, the crossing registers included, against the limits above. A
+registers. The tree builder balances the registers behind gates with the
+rest, so a gate's delay falls within the budget from a partition clock pin
+to its registers rather than adding to it. Insertion delay and skew are
+measured at every register, gated or not, the crossing registers included,
+against the limits above. A
 memory's gate takes the place of the buffer that hangs the memory on the
 register tree, so the memory is clocked at the registers' time.
 
@@ -721,7 +728,7 @@ held before the edge, as the chip does.
 Gated groups
 ~~~~~~~~~~~~
 
-Each partition has 122 gates and the top 108. Every gate's ``test_enable``
+Each partition has 118 gates and the top 105. Every gate's ``test_enable``
 is ``scan_en``. A reset in the enable is named in the last column.
 
 .. list-table::
@@ -764,30 +771,18 @@ is ``scan_en``. A reset in the enable is named in the last column.
      - 32
      - Return entry *e* (50)
      - A result is written at entry *e*
-   * - ``u_return.u_result_gate``
-     - 1
-     - ``result`` (51)
-     - A result arrives on the ring
    * - ``u_bid_queue.u_queue.g_entry[e]``, ``u_exit_queue.u_root_queue.g_entry[e]``, ``u_exit_queue.u_leave_queue.g_entry[e]``
      - 8, 8, 4
      - Queue entry *e* (75, 37, 37)
      - A push at entry *e*
-   * - ``u_bid_queue.u_link_gate``, ``u_exit_queue.u_link_gate``
-     - 1, 1
-     - The outgoing link data (75, 37)
-     - A send
    * - ``u_root_lookup``: ``u_read_gate``, ``u_entry_gate``, ``u_entry_key_gate``, ``u_push_gate``
      - 4
      - Lookup key fields (41), the root entry (32), its key fields (41), the bid and exit pushes (112)
-     - A key is taken; a root read; a lookup read; a lookup entry
+     - A key is taken; a root read returns; a lookup read returns; a lookup entry
    * - ``u_root_lookup.u_root.u_gate``
      - 1
      - The root SRAM's clock pin
      - The SRAM's ``ce``
-   * - ``u_table_access.u_read_data_gate``
-     - 1
-     - ``tbl_rdata`` (64)
-     - A root or node read returns
    * - ``u_inflight.u_count_gate``
      - 1
      - ``inflight`` and the two epoch counts (18); each keeps its own select
@@ -807,26 +802,31 @@ is ``scan_en``. A reset in the enable is named in the last column.
    * - ``u_count_gate`` of each ``lpm_counter`` (top)
      - 22
      - The count (32)
-     - A step, or its clear
+     - A step, or the counters' clear (the half reset's core copy, or a
+       write of ``CONTROL`` bit 8)
    * - ``u_control.u_response_gate`` (top)
      - 1
      - ``response_rdata``, ``response_error`` (33)
-     - A register access is served, or the control reset
+     - A register access is served, or the control reset (the core reset
+       or the half reset's core copy)
    * - ``u_control.u_capture_gate`` (top)
      - 1
      - The error capture (36)
-     - An error is taken, or its clear
-   * - ``u_engine``: ``u_port_gate``, ``u_write_gate``, ``u_pending_gate``, ``u_rdata_gate`` (top)
-     - 4
-     - Table port fields (28), write data (103), pending read (29), read data (64)
-     - A grant; an engine grant; a read start; read data returns, or the control reset
+     - An error is taken, or the counters' clear
+   * - ``u_engine.u_pending_gate`` (top)
+     - 1
+     - The pending read-back request (29)
+     - A read-back request starts
 
 Left ungated, besides the groups that the rules exclude, are groups that
 load on nearly every clock (``arrival``, ``leave_data``, the banks' wait-list
 heads, the queues' ``head_index``, the crossbar's ``head_wait`` and
 ``pair_order``, and the result queues' ``head_fast``), groups under 8 flops,
-and the partition's table write registers, which are the partition's end of
-the equal-depth root-write pipelines.
+the link registers at both ends of every link between the top and the
+partitions (the bid, exit, return and table links, ``tbl_rdata`` and the
+engine's table port among them), and the partition's table write
+registers, which are the partition's end of the equal-depth root-write
+pipelines.
 
 Resets
 ======
@@ -1007,7 +1007,9 @@ then moves nothing.
 Hold every reset asserted from before a shift until after it. Shifting moves
 arbitrary values through every register, the link registers between the
 partitions and the top among them, and the reset that follows the exit from
-scan mode clears them.
+scan mode clears them. The SRAMs take every scan clock edge, with enables,
+addresses and data from shifting registers, so the tables do not survive a
+scan session: load them again after it.
 
 You may change ``scan_mode`` only while ``core_clk`` and ``scan_clk`` are
 both stopped low, and you must assert the core reset after every exit from

@@ -33,7 +33,7 @@ signoff/takahe_lpm: takahe_lpm/finish signoff/lpm_partition
 
 # Own checks on the final layouts
 own_checks: takahe_lpm/finish lpm_partition/finish
-	@$(MAKE) --no-print-directory -k measure MEASURE_STAGE=final scan_shift SCAN_STAGE=final simulations check check/takahe_lpm
+	@$(MAKE) --no-print-directory -k measure MEASURE_STAGE=final scan_shift SCAN_STAGE=final simulations check check/takahe_lpm lpm_partition/hold_classes
 
 # Floorplan and scan targets of the final top, on the routed partition's view
 # The top's chains are ordered on the clock tree, so they are checked as routed.

@@ -29,7 +29,6 @@ module lpm_bid_queue
   logic                      send;
   logic                      credit_in;
   logic [CREDIT_COUNT_W-1:0] credits;
-  logic                      link_clk;
 
   // Queue bids
   lpm_queue #(
@@ -77,17 +76,11 @@ module lpm_bid_queue
     end
   end
 
-  // Load the link data on a send
-  lpm_clock_gate u_link_gate (
-    .clk         (clk),
-    .enable      (send),
-    .test_enable (scan_en),
-    .gated_clk   (link_clk)
-  );
-
-  always_ff @(posedge link_clk) begin
-    bid_stage <= head_data[2 + LOOKUP_W:LOOKUP_W];
-    bid_data <= head_data[LOOKUP_W-1:0];
+  always_ff @(posedge clk) begin
+    if (send) begin
+      bid_stage <= head_data[2 + LOOKUP_W:LOOKUP_W];
+      bid_data <= head_data[LOOKUP_W-1:0];
+    end
   end
 
 endmodule

@@ -41,7 +41,6 @@ module lpm_exit_queue
   logic                            send_root;
   logic                            send_leave;
   logic                            send;
-  logic                            link_clk;
 
   // Queue root exits
   lpm_queue #(
@@ -124,17 +123,10 @@ module lpm_exit_queue
     end
   end
 
-  lpm_clock_gate u_link_gate (
-    .clk         (clk),
-    .enable      (send),
-    .test_enable (scan_en),
-    .gated_clk   (link_clk)
-  );
-
-  always_ff @(posedge link_clk) begin
+  always_ff @(posedge clk) begin
     if (send_leave) begin
       exit_data <= leave_head;
-    end else begin
+    end else if (send_root) begin
       exit_data <= root_head;
     end
   end

@@ -157,7 +157,6 @@ module lpm_partition
   // Table access
   lpm_table_access u_table_access (
     .clk                (core_clk),
-    .scan_en            (scan_en),
     .reset              (core_reset),
     .tbl_valid          (tbl_valid),
     .tbl_op             (tbl_op),

@@ -35,7 +35,6 @@ module lpm_return
   localparam int ENTRY_W = TAG_W + NEXT_HOP_W + 2;
 
   result_t                       result;
-  logic                          result_clk;
   logic [DEPTH-1:0][ENTRY_W-1:0] entries;
   logic                          result_write;
   logic [POINTER_W-1:0]          write_pointer;
@@ -54,15 +53,10 @@ module lpm_return
     end
   end
 
-  lpm_clock_gate u_result_gate (
-    .clk         (core_clk),
-    .enable      (ret_valid),
-    .test_enable (scan_en),
-    .gated_clk   (result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
-    result <= ret_data;
+  always_ff @(posedge core_clk) begin
+    if (ret_valid) begin
+      result <= ret_data;
+    end
   end
 
   assign result_epoch = result.epoch;

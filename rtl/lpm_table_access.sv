@@ -4,7 +4,6 @@ module lpm_table_access
   import lpm_pkg::*;
 (
   input  logic               clk,
-  input  logic               scan_en,
   input  logic               reset,
 
   // Table access from the update engine
@@ -44,8 +43,6 @@ module lpm_table_access
   logic [INDEX_W-1:0] access_index;
   logic [NODE_W-1:0]  access_wdata;
   logic               root_op;
-  logic               read_data_valid;
-  logic               read_data_clk;
 
   // Register the access
   always_ff @(posedge clk) begin
@@ -82,27 +79,18 @@ module lpm_table_access
   assign node_access_wdata = access_wdata;
 
   // Return read data
-  assign read_data_valid = root_read_valid || node_access_rvalid;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       tbl_rvalid <= 1'b0;
     end else begin
-      tbl_rvalid <= read_data_valid;
+      tbl_rvalid <= root_read_valid || node_access_rvalid;
     end
   end
 
-  lpm_clock_gate u_read_data_gate (
-    .clk         (clk),
-    .enable      (read_data_valid),
-    .test_enable (scan_en),
-    .gated_clk   (read_data_clk)
-  );
-
-  always_ff @(posedge read_data_clk) begin
+  always_ff @(posedge clk) begin
     if (root_read_valid) begin
       tbl_rdata <= {{(NODE_W - ROOT_W){1'b0}}, root_read_data};
-    end else begin
+    end else if (node_access_rvalid) begin
       tbl_rdata <= node_access_rdata;
     end
   end

@@ -118,10 +118,7 @@ module lpm_update_engine
   logic [INDEX_W-1:0] pending_index;
   logic [PTR_W-1:0] pending_ptr;
   logic [STAGES*2-1:0] epoch_empty_seen;
-  logic port_clk;
-  logic write_clk;
   logic pending_clk;
-  logic rdata_clk;
 
   // Input FIFO from the update clock
   lpm_update_fifo #(
@@ -276,28 +273,23 @@ module lpm_update_engine
     end
   end
 
-  // Clock the port's address and command on either grant, and its write data on a command
-  lpm_clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (engine_grant || read_grant),
-    .test_enable (scan_en),
-    .gated_clk   (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge clk) begin
     if (engine_grant) begin
       if (is_root) begin
         tbl_op <= TBL_ROOT_WRITE;
         tbl_index <= fields[91:84];
+        tbl_wdata <= root_wdata;
       end else begin
         tbl_op <= TBL_NODE_WRITE;
         tbl_index <= fields[86:79];
+        tbl_wdata <= node_wdata;
       end
       tbl_bank <= fields[88:87];
       access_write <= 1'b1;
       access_all_banks <= result_ptr[RESULT_INDEX_W-1:0] < RESULT_INDEX_W'(REPLICATED_RESULTS);
       access_ptr <= result_ptr;
-    end else begin
+      access_wdata <= result_wdata;
+    end else if (read_grant) begin
       tbl_op <= pending_kind[0] ? TBL_ROOT_READ : TBL_NODE_READ;
       tbl_bank <= pending_bank;
       tbl_index <= pending_index;
@@ -305,18 +297,6 @@ module lpm_update_engine
       access_all_banks <= 1'b0;
       access_ptr <= pending_ptr;
     end
-  end
-
-  lpm_clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (engine_grant),
-    .test_enable (scan_en),
-    .gated_clk   (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    tbl_wdata <= is_root ? root_wdata : node_wdata;
-    access_wdata <= result_wdata;
   end
 
   // Hold a read-back request until it gets the port
@@ -369,19 +349,12 @@ module lpm_update_engine
     end
   end
 
-  lpm_clock_gate u_rdata_gate (
-    .clk         (clk),
-    .enable      (!control_reset_n || (tbl_rvalid != '0) || access_rvalid),
-    .test_enable (scan_en),
-    .gated_clk   (rdata_clk)
-  );
-
-  always_ff @(posedge rdata_clk) begin
+  always_ff @(posedge clk) begin
     if (!control_reset_n) begin
       table_rdata <= '0;
     end else if (tbl_rvalid != '0) begin
       table_rdata <= table_rdata_merged;
-    end else begin
+    end else if (access_rvalid) begin
       table_rdata <= {25'd0, access_rdata};
     end
   end
