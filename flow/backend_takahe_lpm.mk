@@ -26,7 +26,7 @@ $(BUILD)/takahe_lpm/trunk.odb: $(BUILD)/%/trunk.odb: $(BUILD)/%/trunk.inputs
 	@cat $(@D)/trunk.summary
 
 # Clock tree
-$(BUILD)/takahe_lpm/cts.inputs: $(BUILD)/%/cts.inputs: $(BUILD)/%/trunk.odb flow/cts_takahe_lpm.tcl flow/scan_restitch.tcl tools/layout_hooks.tcl $(BACKEND_COMMON) FORCE
+$(BUILD)/takahe_lpm/cts.inputs: $(BUILD)/%/cts.inputs: $(BUILD)/%/trunk.odb flow/cts_takahe_lpm.tcl flow/gate_balance.tcl flow/scan_restitch.tcl tools/layout_hooks.tcl $(BACKEND_COMMON) FORCE
 	$(stamp)
 $(BUILD)/takahe_lpm/cts.odb: $(BUILD)/%/cts.odb: $(BUILD)/%/cts.inputs
 	@echo "clock tree of $*"

@@ -141,6 +141,10 @@ puts "clock tree: [llength $memory_buffers] memories behind buffers of their own
 # Build the register and divided clock trees
 clock_tree_synthesis -clk_nets $clock_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
+# Bring the registers behind gates to their neighbours' time
+# The builder does not balance a named net behind a gate against the tree above it.
+source flow/gate_balance.tcl
+
 # Look up a partition's own insertion delay
 # The timing view holds the delay from the clock pin to its registers as a table over the
 # slew at the pin, and this returns it at the given slew.

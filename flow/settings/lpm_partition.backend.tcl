@@ -32,7 +32,12 @@ set setup_margin 0
 set hold_margin -20
 
 # Global routing
-set routing_adjustment 0.25
+# The global routes keep 10% of each layer's tracks for detailed routing. With gates, the
+# partition's clock tree takes 18.2 mm of wire (5.1 mm without), and at a reserve of 25%
+# the global routes kept 41 to 57 edges over capacity, each with free tracks. Release 1.2's
+# detailed routing had cleared such routes (21 edges over) in six rounds. At 10% the global
+# routes fit, and detailed routing ends clean after its first round.
+set routing_adjustment 0.1
 
 # Detailed routing
 set route_iterations 64

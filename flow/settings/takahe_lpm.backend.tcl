@@ -44,6 +44,11 @@ set scan_lockup_latch DLLx1_ASAP7_75t_R
 # is off from the clock tree on. Slew and load stay within the Liberty limits.
 set crosstalk_repair 0
 
+# Register clock gates
+# A gate's registers may arrive this much after the other core registers before the gate
+# takes its clock one level up the tree.
+set gate_tolerance 15.0
+
 # Timing repair
 # Before routing, hold is repaired only where it fails by more than 20 ps, and the rest on the
 # extracted wires in the hold ECO. The global routes price the clock trunk about 21 ps early at
