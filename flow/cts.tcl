@@ -191,6 +191,7 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
     dict set leaf_drivers [[$leaf_driver getInst] getName] $leaf_driver
   }
 }
+set gated_memories {}
 foreach iterm $memory_clock_pins {
   set memory [$iterm getInst]
   set gate ""
@@ -220,11 +221,7 @@ foreach iterm $memory_clock_pins {
   set leaf [$nearest getInst]
   set branch_net [[lindex [lmap input [$leaf getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}] 0] getNet]
   if {$gate ne ""} {
-    $iterm connect $branch_net
-    $gate setLocation [expr {int($x)}] [expr {int($y)}]
-    $gate setPlacementStatus PLACED
-    [[$gate findITerm GCLK] getNet] setSigType CLOCK
-    puts "memory [$memory getName] clocked through [$gate getName] beside [$leaf getName] from [$branch_net getName]"
+    lappend gated_memories [list $gate $memory $leaf $branch_net [expr {int($x)}] [expr {int($y)}]]
     continue
   }
   set memory_buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_memory_[$memory getId]]
@@ -241,6 +238,60 @@ foreach iterm $memory_clock_pins {
   $memory_buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $memory_buffer setPlacementStatus PLACED
   puts "memory [$memory getName] clocked beside [$leaf getName] from [$branch_net getName]"
+}
+
+# Clock each gated memory at its leaf's time
+# A gate drives a buffer of the leaf's size, which drives the memory's clock pin, whose load
+# the gate alone would take 120 ps to switch at the slow corner. The gate's clock then comes
+# from the net, the leaf's input or one or two levels above it, that brings the memory's
+# clock pin closest to the leaf's registers.
+foreach entry $gated_memories {
+  lassign $entry gate memory leaf branch_net x y
+  set memory_pin [lindex [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}] 0]
+  set memory_buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_memory_[$memory getId]]
+  set memory_net [odb::dbNet_create $block clknet_memory_[$memory getId]]
+  $memory_net setSigType CLOCK
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  foreach buffer_iterm [$memory_buffer getITerms] {
+    if {[$buffer_iterm isInputSignal]} {
+      $buffer_iterm connect [[$gate findITerm GCLK] getNet]
+    } elseif {[$buffer_iterm isOutputSignal]} {
+      $buffer_iterm connect $memory_net
+    }
+  }
+  $memory_pin disconnect
+  $memory_pin connect $memory_net
+  foreach inst [list $gate $memory_buffer] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set candidates [list $branch_net]
+  set net $branch_net
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} break
+    set net [[lindex [lmap input [[$driver getInst] getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}] 0] getNet]
+    lappend candidates $net
+  }
+  set leaf_load [lindex [lmap load [[[lindex [lmap output [$leaf getITerms] {expr {[$output isOutputSignal] ? $output : [continue]}}] 0] getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}] 0]
+  set clock_input [$gate findITerm CLK]
+  set best ""
+  foreach net $candidates {
+    if {[$clock_input getNet] ne "NULL"} {
+      $clock_input disconnect
+    }
+    $clock_input connect $net
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set gap [expr {abs([get_property [get_pins [$memory getName]/clk] arrival_max_rise] - [get_property [get_pins [[$leaf_load getInst] getName]/[[$leaf_load getMTerm] getName]] arrival_max_rise])}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $net
+      set best_gap $gap
+    }
+  }
+  $clock_input disconnect
+  $clock_input connect $best
+  puts [format "memory %s clocked through %s from %s, %.1f ps from the registers of %s" [$memory getName] [$gate getName] [$best getName] $best_gap [$leaf getName]]
 }
 global_connect
 detailed_placement

@@ -75,8 +75,8 @@ if {[dict size $hold_cells] == 0} {
 puts "hold classes: [dict size $hold_cells] hold cells at the final stage"
 
 # Find the tree of a clock pin
-# The pin's net is followed back through buffers and inverters to the half-clock mux or to the
-# clock port.
+# The pin's net is followed back through buffers, inverters and clock gates to the half-clock
+# mux or to the clock port.
 set half_mux [$block findInst [get_full_name [get_cells $half_clock_mux]]]
 proc clock_tree {iterm} {
   global half_mux clock_port
@@ -92,6 +92,10 @@ proc clock_tree {iterm} {
     set inst [$driver getInst]
     if {$inst eq $half_mux} {
       return half
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
     }
     if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
     set net [[lindex [lmap input [$inst getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}] 0] getNet]
