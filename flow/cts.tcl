@@ -300,6 +300,54 @@ detailed_placement
 $divider_clock connect $clock_net
 set_dont_touch [get_cells [lmap inst $generator {$inst getName}]]
 
+# Clock the link input registers early
+# The link inputs may change right at the clock pin's edge (the port budget's earliest
+# arrival is 0 ps), so every register that captures them needs its clock's whole insertion
+# delay in data delay. Those registers take their clock from a buffer of their leaf's size
+# one level above the leaf, which brings their edge earlier by about a leaf's delay.
+set_propagated_clock [all_clocks]
+set early_registers {}
+foreach pin [get_fanout -from [get_ports $early_inputs] -endpoints_only -flat] {
+  set cell [get_cells -of_objects $pin]
+  if {![get_property $cell is_sequential] || [get_property $cell is_macro]} continue
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+  set clock_input [$inst findITerm CLK]
+  if {$clock_input eq "NULL" || [$clock_input getNet] eq "NULL"} continue
+  set leaf_driver [[$clock_input getNet] getFirstOutput]
+  if {$leaf_driver eq "NULL" || ![string match clkbuf* [[$leaf_driver getInst] getName]] || [behind_gate [$leaf_driver getInst]]} continue
+  if {[get_full_name $cell] in $half_registers} continue
+  dict lappend early_registers [$leaf_driver getInst] $clock_input
+}
+set early_count 0
+dict for {leaf inputs} $early_registers {
+  set leaf_input [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set upper_driver [[$leaf_input getNet] getFirstOutput]
+  if {$upper_driver eq "NULL" || ![string match clkbuf* [[$upper_driver getInst] getName]]} continue
+  set upper_input [lindex [lmap iterm [[$upper_driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set early_buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_early_[$leaf getId]"]
+  set early_net [odb::dbNet_create $block "clknet_early_[$leaf getId]"]
+  $early_net setSigType CLOCK
+  foreach iterm [$early_buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect [$upper_input getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $early_net
+    }
+  }
+  foreach clock_input $inputs {
+    $clock_input disconnect
+    $clock_input connect $early_net
+  }
+  lassign [$leaf getLocation] x y
+  $early_buffer setLocation $x $y
+  $early_buffer setPlacementStatus PLACED
+  incr early_count [llength $inputs]
+}
+global_connect
+detailed_placement
+puts "early clock: [dict size $early_registers] leaves, $early_count link input registers one level up"
+
 # Order the scan chains on the built tree
 # A chain that passes between the core and half trees does so through a lockup latch.
 set register_net $clock_net

@@ -105,8 +105,7 @@ foreach inst [$block getInsts] {
   if {[llength [lmap iterm [$gated_net getITerms] {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]]} continue
   lappend gated_nets [$gated_net getName]
 }
-lappend clock_nets {*}$gated_nets
-puts "clock tree: building on [llength $clock_nets] nets, [llength $gated_nets] of them behind register clock gates"
+puts "clock tree: building on [llength $clock_nets] nets, and first on [llength $gated_nets] nets behind register clock gates"
 
 # Put a buffer beside each memory's clock pin
 # The tree builder would give the memories a macro tree of their own that arrives far from
@@ -139,10 +138,16 @@ set_dont_touch [get_cells [lmap inst $memory_buffers {$inst getName}]]
 puts "clock tree: [llength $memory_buffers] memories behind buffers of their own"
 
 # Build the register and divided clock trees
+# Build the trees behind the register gates, then the register and divided clock trees
+# Built first, the gates' own trees count as the gates' insertion delay when the tree above
+# them is balanced. Built in one pass with the rest, they are not balanced against it: the
+# registers behind gates came up to 131 ps after the others in a trial.
+if {[llength $gated_nets]} {
+  clock_tree_synthesis -clk_nets $gated_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+}
 clock_tree_synthesis -clk_nets $clock_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
-# Bring the registers behind gates to their neighbours' time
-# The builder does not balance a named net behind a gate against the tree above it.
+# Bring the registers behind gates that are still late to their neighbours' time
 source flow/gate_balance.tcl
 
 # Look up a partition's own insertion delay

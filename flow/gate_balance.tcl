@@ -35,16 +35,16 @@ proc mean_pin_arrival {iterms} {
 # Move the register gates up the tree
 # The builder makes each gate a sink of the tree above it and builds the gate's own tree
 # below it, so the registers behind a gate arrive later than their neighbours by the gate's
-# delay and its tree. A gate whose registers arrive more than gate_tolerance after the
-# level's other core registers takes its clock from the net one level up, the input of the
-# buffer that drove it, for up to three rounds.
+# delay and its tree. Each gate whose registers arrive more than gate_tolerance after the
+# level's other core registers takes its clock from the net above it whose arrival, plus the
+# gate's own delay to its registers, comes closest to theirs.
 set block [ord::get_db_block]
 set register_gates {}
 set gate_pins {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set pins [gated_clock_pins $inst]
-  if {[llength $pins]} {
+  if {[llength $pins] && ![llength [lmap iterm $pins {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]]} {
     lappend register_gates $inst
     dict set gate_pins $inst $pins
   }
@@ -56,8 +56,10 @@ dict for {gate pins} $gate_pins {
   }
 }
 set gated_names [lsort -unique $gated_names]
-set moved 0
-for {set round 0} {$round < 3 && [llength $register_gates]} {incr round} {
+
+# Measure the core registers that no gate serves
+proc free_arrival {} {
+  global gated_names
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set free_pins {}
@@ -69,25 +71,53 @@ for {set round 0} {$round < 3 && [llength $register_gates]} {incr round} {
     if {[lsearch -sorted -exact $gated_names [string map {\\ {}} $name]] >= 0} continue
     lappend free_pins [sta::sta_to_db_pin $pin]
   }
-  set free_arrival [mean_pin_arrival $free_pins]
-  set late 0
-  set moved_now 0
-  foreach gate $register_gates {
-    set gap [expr {[mean_pin_arrival [dict get $gate_pins $gate]] - $free_arrival}]
-    if {$gap <= $gate_tolerance} continue
-    incr late
-    set clock_input [$gate findITerm CLK]
-    set driver [[$clock_input getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
-    set upper [lindex [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-    if {[$upper getNet] eq "NULL" || [[$upper getNet] getFirstOutput] eq "NULL"} continue
-    $clock_input disconnect
-    $clock_input connect [$upper getNet]
-    incr moved_now
-  }
-  puts [format "gate balance: round %d, core registers %.1f ps, %d of %d gates later by over %s ps, %d moved up" \
-    $round $free_arrival $late [llength $register_gates] $gate_tolerance $moved_now]
-  incr moved $moved_now
-  if {$moved_now == 0} break
+  mean_pin_arrival $free_pins
 }
-puts "gate balance: $moved moves over [llength $register_gates] register gates"
+proc net_time {net} {
+  set driver [$net getFirstOutput]
+  get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise
+}
+set target [free_arrival]
+set moves {}
+set gaps {}
+foreach gate $register_gates {
+  set clock_input [$gate findITerm CLK]
+  set gate_time [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+  set gate_delay [expr {[mean_pin_arrival [dict get $gate_pins $gate]] - $gate_time}]
+  set gap [expr {$gate_time + $gate_delay - $target}]
+  lappend gaps $gap
+  if {$gap <= $gate_tolerance} continue
+  set best ""
+  set best_gap $gap
+  set net [$clock_input getNet]
+  for {set level 0} {$level < 6} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} break
+    set net [[lindex [lmap input [[$driver getInst] getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}] 0] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
+    set net_gap [expr {[net_time $net] + $gate_delay - $target}]
+    if {abs($net_gap) < abs($best_gap)} {
+      set best $net
+      set best_gap $net_gap
+    }
+  }
+  if {$best ne ""} {
+    lappend moves $clock_input $best
+  }
+}
+foreach {clock_input net} $moves {
+  $clock_input disconnect
+  $clock_input connect $net
+}
+set after [free_arrival]
+set late 0
+set worst 0.0
+foreach gate $register_gates {
+  set gap [expr {[mean_pin_arrival [dict get $gate_pins $gate]] - $after}]
+  set worst [expr {max($worst, $gap)}]
+  if {$gap > $gate_tolerance} {
+    incr late
+  }
+}
+puts [format "gate balance: %d register gates, registers behind them up to %.1f ps after the others at first, %d moved up, core registers %.1f then %.1f ps, %d still later by over %s ps, worst %.1f ps" \
+  [llength $register_gates] [expr {[llength $gaps] ? [tcl::mathfunc::max {*}$gaps] : 0}] [expr {[llength $moves] / 2}] $target $after $late $gate_tolerance $worst]

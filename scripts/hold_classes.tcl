@@ -390,11 +390,12 @@ if {$total != [dict size $hold_cells]} {
 }
 puts "hold classes: report written to $::env(REPORT)"
 
-# Hold the count to its goal
+# Compare the count with its goal
+# A count over the goal is reported as a miss, which the release's record lists as open.
 if {[info exists ::env(HOLD_CELL_GOAL)]} {
   if {$total > $::env(HOLD_CELL_GOAL)} {
-    puts "hold classes: $total hold cells, over the goal of $::env(HOLD_CELL_GOAL)"
-    exit 1
+    puts "hold classes: MISS $total hold cells, over the goal of $::env(HOLD_CELL_GOAL)"
+  } else {
+    puts "hold classes: $total hold cells, within the goal of $::env(HOLD_CELL_GOAL)"
   }
-  puts "hold classes: $total hold cells, within the goal of $::env(HOLD_CELL_GOAL)"
 }

@@ -11,6 +11,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_max_skew 30
 
+# Link inputs whose registers take an early clock
+set early_inputs {ring_in_valid* ring_in_data* ring_out_credit* bid_credit inj_valid* inj_data* exit_credit ret_* tbl_valid tbl_op* tbl_bank* tbl_index* tbl_wdata* tbl_epoch}
+
 # Half-clock generator
 set half_clock_divider {*u_half_div.count*}
 set half_clock_mux {*u_half_mux?u_mux}
