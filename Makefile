@@ -101,6 +101,8 @@ $(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.inputs
 # Placement
 $(BUILD)/%/place.inputs: $(BUILD)/%/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/setup.tcl flow/settings/%.tcl flow/strict_sdc.tcl constraints/%.func.sdc FORCE
 	$(stamp)
+# The top takes the placer's spare buffers out in a script of its own.
+$(BUILD)/takahe_lpm/place.inputs: flow/placer_buffers.tcl
 $(BUILD)/%/place.odb: $(BUILD)/%/place.inputs
 	@echo "place of $*"
 	@$(level_environment) $(call layout,flow/place.tcl) > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; false)

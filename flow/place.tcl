@@ -29,6 +29,11 @@ if {[llength $findings]} {
 # Place globally
 global_placement -timing_driven -density $placement_density -keep_resize_below_overflow $placement_keep_resize
 
+# Take out the placer's buffers that no limit or path needs
+if {[info exists placer_buffer_slack]} {
+  source flow/placer_buffers.tcl
+}
+
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 

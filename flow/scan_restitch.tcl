@@ -273,10 +273,13 @@ foreach bterm [$block getBTerms] {
     }
   }
 
-  # Clock the chain's closing lockup latch from its new last flop
+  # Clock the chain's closing lockup latch from its new last flop, and move it there
+  # Left where it stood, its clock pin hung at the end of a long leaf wire.
   if {$end_latch ne ""} {
     [$end_latch findITerm CLK] disconnect
     [$end_latch findITerm CLK] connect [[[lindex $order end] findITerm CLK] getNet]
+    $end_latch setLocation {*}[centre_of [lindex $order end]]
+    $end_latch setPlacementStatus PLACED
     $end_latch setDoNotTouch 1
   }
   set leaf_changes 0

@@ -60,7 +60,10 @@ set setup_margin 0
 set hold_margin -20
 
 # Global routing
-set routing_adjustment 0.25
+# As in the partition, the global routes keep 10% of each layer's tracks for detailed
+# routing. At 25% the gated top's global routes kept 39 edges over capacity beside the result
+# table, each with free tracks; at 10% none, and detailed routing ended clean.
+set routing_adjustment 0.1
 
 # Detailed routing
 set route_iterations 64

@@ -24,11 +24,16 @@ set top_power_layer M9
 set partition_power_layer M6
 
 # Placement
-# The timing-driven placer's own buffering is not kept. Release 1.2's placement held 10,170
-# of its buffers, 3,814 of them on short nets of few loads with over 100 ps of slack. The
-# design repair and setup repair that follow buffer what the limits and timing need.
+# Release 1.2's placement held 10,170 of the timing-driven placer's buffers, 3,814 of them on
+# short nets of few loads with over 100 ps of slack (runs/placer_buffers.rst). Those go after
+# global placement. With none of the placer's buffering kept, the design repair put 8,480
+# slew buffers in their place, packed so tightly beside the result table that the global
+# routes overflowed there.
 set placement_density 0.55
-set placement_keep_resize 0
+set placement_keep_resize 1
+set placer_buffer_slack 100.0
+set placer_buffer_length 200.0
+set placer_buffer_fanout 32
 set port_buffer BUFx4_ASAP7_75t_R
 set min_routing_layer M2
 set max_routing_layer M7
