@@ -95,17 +95,55 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Add the nets behind the register clock gates
-# The builder gives a net behind a gate a tree only if the net is named. A memory's gate
-# drives the memory's clock pin alone, and needs none.
-set gated_nets {}
+# Put a buffer between each memory's clock gate and its clock pin
+# The gate alone would take the memory's clock pin to over 200 ps of slew at the slow
+# corner. The buffer stands beside the pin, and the gate, a sink of the register tree, beside
+# the buffer.
+set memory_buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
+set gate_buffers {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gated_net [[$inst findITerm GCLK] getNet]
-  if {[llength [lmap iterm [$gated_net getITerms] {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]]} continue
-  lappend gated_nets [$gated_net getName]
+  set pins [lmap iterm [$gated_net getITerms] {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
+  if {![llength $pins]} continue
+  set name clock_memory_gate_[llength $gate_buffers]
+  set buffer [odb::dbInst_create $block $memory_buffer_master $name]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  foreach buffer_iterm [$buffer getITerms] {
+    if {[$buffer_iterm isInputSignal]} {
+      $buffer_iterm connect $gated_net
+    } elseif {[$buffer_iterm isOutputSignal]} {
+      $buffer_iterm connect $net
+    }
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set box [[lindex $pins 0] getBBox]
+  foreach cell [list $buffer $inst] {
+    $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $cell setPlacementStatus PLACED
+  }
+  lappend gate_buffers $buffer
 }
-puts "clock tree: building on [llength $clock_nets] nets, and first on [llength $gated_nets] nets behind register clock gates"
+if {[llength $gate_buffers]} {
+  global_connect
+  detailed_placement
+  set_dont_touch [get_cells [lmap inst $gate_buffers {$inst getName}]]
+}
+puts "clock tree: [llength $gate_buffers] memories behind their gates and a buffer of their own"
+
+# Add the nets behind the clock gates
+# The builder gives a net behind a gate a tree only if the net is named, and counts the time
+# behind a gate when it balances the tree above it.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+puts "clock tree: building on [llength $clock_nets] nets, and first on [llength $gated_nets] nets behind clock gates"
 
 # Put a buffer beside each memory's clock pin
 # The tree builder would give the memories a macro tree of their own that arrives far from
