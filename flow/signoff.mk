@@ -6,7 +6,7 @@ SIGNOFF_FLAGS ?=
 
 SIGNOFF_CONFIGS := $(LEVELS)
 
-.PHONY: signoff $(addprefix signoff/,$(SIGNOFF_CONFIGS)) own_checks check/takahe_lpm
+.PHONY: signoff $(addprefix signoff/,$(SIGNOFF_CONFIGS)) own_checks check/lpm_partition check/takahe_lpm
 
 # Every level to GDS, the sign-off command on each configuration, the own checks and the
 # hand-off views
@@ -33,7 +33,12 @@ signoff/takahe_lpm: takahe_lpm/finish signoff/lpm_partition
 
 # Own checks on the final layouts
 own_checks: takahe_lpm/finish lpm_partition/finish
-	@$(MAKE) --no-print-directory -k measure MEASURE_STAGE=final scan_shift SCAN_STAGE=final simulations check check/takahe_lpm lpm_partition/hold_classes
+	@$(MAKE) --no-print-directory -k measure MEASURE_STAGE=final scan_shift SCAN_STAGE=final simulations check check/lpm_partition check/takahe_lpm lpm_partition/hold_classes
+
+# Floorplan and scan targets of the final partition
+# Its chains are ordered on the clock tree, so they pass between domains as routed.
+check/lpm_partition: $(BUILD)/lpm_partition/final.odb
+	DATABASE=$< DESIGN=lpm_partition BUILD_DIR=$(BUILD)/lpm_partition $(call layout,scripts/check_floorplan.tcl)
 
 # Floorplan and scan targets of the final top, on the routed partition's view
 # The top's chains are ordered on the clock tree, so they are checked as routed.
