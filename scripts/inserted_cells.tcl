@@ -54,7 +54,7 @@ set classes {
   port_input      {^input[0-9]+$}                      repeater
   port_output     {^output[0-9]+$}                     repeater
   port_bare       {^port_buffer_[0-9]+$}               repeater
-  clock_memory    {^(clkbuf|clock)_memory_[0-9]+$}     repeater
+  clock_memory    {^(clkbuf|clock)_memory_(gate_)?[0-9]+$} repeater
   clock_tree      {^clkbuf_}                           repeater
   clock_balance   {^clock_balance_[0-9]+$}             repeater
   clock_trunk     {^clock_(trunk_[0-9]+|spine|branch_(upper|lower)(_west|_east)?|leaf_.+|register_tap|divider_tap)$} repeater
