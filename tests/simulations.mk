@@ -3,7 +3,7 @@
 # SIM_SOURCES, BENCH_FILES and SIMULATION_DIR may name a patched copy of the RTL and bench.
 SIM_SOURCES ?= tb/sources.f
 BENCH_FILES ?= tb/lpm_bench_pkg.sv tb/takahe_lpm_tb.sv
-UNIT_TESTS := secded counter slot_release
+UNIT_TESTS := secded counter slot_release queue
 GATE_TESTS := clock_gate clock_gate_verilator clock_gate_race
 LOOKUP_TESTS := crossbar result_table
 BENCH_RUNS := workload latency change saturate errors axi reset_core reset_half reset_update reset_together reset_sweep scan
@@ -42,6 +42,8 @@ UNIT_DIR := $(BUILD)/unit
 UNIT_MODULES_secded := lpm_pkg lpm_secded_encode lpm_secded_decode
 UNIT_MODULES_counter := lpm_clock_gate lpm_counter
 UNIT_MODELS_counter := tests/models/ICGx2_ASAP7_75t_R.sv
+UNIT_MODULES_queue := lpm_clock_gate lpm_queue
+UNIT_MODELS_queue := tests/models/ICGx2_ASAP7_75t_R.sv
 UNIT_MODULES_slot_release := lpm_pkg lpm_clock_gate lpm_node_ram lpm_stage_index_fifo lpm_bank_bid lpm_node_eval lpm_stage
 UNIT_MODELS_slot_release := tb/models/fakeram_256x64.sv tests/models/ICGx2_ASAP7_75t_R.sv
 
