@@ -122,8 +122,10 @@ module lpm_credit_queue #(
   end
 
   // Credits bound the occupancy
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == COUNT_W'(DEPTH)));
-  no_empty_pop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !head_valid));
-  fast_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !head_valid || head_fast == head_slow[FAST_W-1:0]);
+  // The checks hold in functional mode. With scan_en high every clock gate is open, so the
+  // entries load on every edge and the fast head no longer matches them.
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0) !(push && count == COUNT_W'(DEPTH)));
+  no_empty_pop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0) !(pop && !head_valid));
+  fast_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0) !head_valid || head_fast == head_slow[FAST_W-1:0]);
 
 endmodule

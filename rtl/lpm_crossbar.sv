@@ -192,7 +192,7 @@ module lpm_crossbar
       end
     end
 
-    no_credit_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    no_credit_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0)
       credits_in >= credits[stage]);
   end
 
@@ -242,7 +242,7 @@ module lpm_crossbar
 
   // Waits stay bounded under the bench traffic
   for (genvar link = 0; link < STAGES; link++) begin : g_bound
-    wait_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    wait_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0)
       !(head_valid[link] && head_wait[link] == WAIT_MAX));
   end
 

@@ -282,7 +282,7 @@ module lpm_result_table
       .rdata   (bank_rdata[bank])
     );
 
-    one_read_per_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    one_read_per_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0)
       !(access_here && read_here));
   end
 
@@ -423,7 +423,7 @@ module lpm_result_table
       assign for_pipe[link] = read_valid[link] & (read_entry[link].pipe == PIPE_W'(pipe));
     end
 
-    one_result_per_pipe: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(for_pipe));
+    one_result_per_pipe: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0) $onehot0(for_pipe));
   end
 
 endmodule

@@ -791,29 +791,29 @@ module lpm_stage
   end
 
   // Check slot accounting
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) COUNT_W'(arrival_count) <= free_ready)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0) COUNT_W'(arrival_count) <= free_ready)
     else $error("an arrival found no free slot");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0)
                    ({1'b0, ring_outstanding} + {1'b0, inject_outstanding}) <= {1'b0, free_slots})
     else $error("outstanding credits and occupied slots exceed the stage slots");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0)
                    (inject_issue == '0) || ((after_ring - COUNT_W'(inject_issue)) >= COUNT_W'(RING_LANES)))
     else $error("an injection credit left fewer unassigned slots than ring lanes");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) COUNT_W'(ring_arrival_count) <= ring_outstanding)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0) COUNT_W'(ring_arrival_count) <= ring_outstanding)
     else $error("a ring arrival had no credit");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) COUNT_W'(inject_arrival_count) <= inject_outstanding)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0) COUNT_W'(inject_arrival_count) <= inject_outstanding)
     else $error("an injection had no credit");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0)
                    ({1'b0, ring_outstanding} + {1'b0, inject_outstanding} + (COUNT_W + 1)'(ring_issue)
                     + (COUNT_W + 1)'(inject_issue) - (COUNT_W + 1)'(arrival_count)) <= {1'b0, free_slots_next})
     else $error("credits issued now exceed the free slots of the next clock");
 
   // Check the plans
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (exit_direct & ~exit_new) == '0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0) (exit_direct & ~exit_new) == '0)
     else $error("a planned exit did not leave");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !plan_exit_queue || (exit_queued != '0))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0) !plan_exit_queue || (exit_queued != '0))
     else $error("the exit plan takes from an empty exit queue");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (plan_direct == '0) || (east_queued == '0))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0) (plan_direct == '0) || (east_queued == '0))
     else $error("a lookup was planned past a queued one");
 
 endmodule

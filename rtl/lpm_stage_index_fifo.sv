@@ -171,9 +171,9 @@ module lpm_stage_index_fifo #(
   end
 
   // Check occupancy
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) COUNT_W'(pop_count) <= ready)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0) COUNT_W'(pop_count) <= ready)
     else $error("index queue popped an entry that its heads do not show yet");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0)
                    (SUM_W'(count) + SUM_W'(push_count) - SUM_W'(pop_count)) <= SUM_W'(DEPTH))
     else $error("index queue overflowed");
 
