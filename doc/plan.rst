@@ -1285,16 +1285,21 @@ over 702 comparisons through reset, scan shift and the reset after it. The
 four-state simulation checked 2,528 core cycles after reset with no unknown
 control output.
 
-The routed levels of release 1.0 (runs part-06 and top-11, measured by
+The routed levels of release 1.3 (runs part-09 and top-15, measured by
 ``make measure`` in the release run) meet every insertion and skew budget of
-this specification at both corners. Core clock insertion is 515.4 ps flat
-at SS against 600, divided clock insertion 564.8 ps against 700, skew 21.7 ps
-within a partition, 47.8 ps across the block and 60.2 ps at crossing
-registers. Flat timing passes in both modes at both corners: in functional
-mode setup has +13.0 ps and hold +27.1 ps at SS, and +199.5 and +9.1 ps at
-FF, and in shift mode hold has +27.1 and +9.1 ps. As at the top, the
-functional mode disables the scan-input checks of the flops that the
-partitions' scan inputs reach, which capture nothing while ``scan_en`` is 0;
-the flat script confirms that the case analysis holds each of their scan
-enables at 0. The top's hold is repaired on its extracted wires in the hold
-ECO stage, as the run record Hold repair at the top describes.
+this specification at both corners. Core clock insertion is 554.0 ps flat at
+SS against 600, divided clock insertion 561.6 ps against 700, skew 65.7 ps
+within a partition, 78.3 ps across the block and 46.3 ps at crossing
+registers, against 515.4, 564.8, 21.7, 47.8 and 60.2 ps in release 1.0. The
+insertion and the skew inside the partition and across the block grew with
+the gates: the tree balances the registers behind a gate with the rest, a
+memory behind its gate and buffer is the latest sink, and a partition's link
+input registers are clocked a leaf early. Flat timing passes
+in both modes at both corners: in functional mode setup has +20.7 ps and hold
++26.2 ps at SS, and +167.3 and +9.9 ps at FF, and in shift mode hold has
++26.2 and +9.9 ps. As at the top, the functional mode disables the
+scan-input checks of the flops that the partitions' scan inputs reach, which
+capture nothing while ``scan_en`` is 0; the flat script confirms that the case
+analysis holds each of their scan enables at 0. Hold is repaired on the
+extracted wires in the hold ECO stage at both levels, as the run records Hold
+repair at the top and Hold cells of the partition by class describe.
