@@ -507,6 +507,63 @@ drawn mutants and 19 of 20 control mutants at the top, as in release 1.1
        pipe 7 breaks the bound within about 200 clocks of the load.
      - caught
 
+Mutants of release 1.3
+----------------------
+
+The gated RTL of release 1.3 moves the draw, since every gated register and
+gate is a new place for a mutant. On it the mutant check of the sign-off
+(``make ci`` at commit ``0539bdd``, and the release run) catches 26 of 30
+drawn mutants and 19 of 20 control mutants at the top, against the bar of 26
+and 14, and 29 of 30 and 19 of 20 at the partition. Coverage is 100% of lines
+at both levels, and 100% and 99.5% of branches. The survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 7 25 48 12
+
+   * - Level
+     - Mutant
+     - Change
+     - Test, or reason for none
+     - Verdict
+   * - top
+     - 1
+     - The clock at the gate of entry 1 of partition 3's leave queue is
+       inverted
+     - Equivalent at the ports in the RTL's zero-delay simulation. The
+       inverted gate opens while the clock is high and passes the falling
+       edge, on which the entry takes the push data and enable that the
+       rising edge before set and that hold until the next rising edge, the
+       values that the correct gate passes on that next edge. The entry is
+       read only once the queue's count shows it, at that next rising edge,
+       so no register or port sees a difference. On the chip it halves the
+       entry's data path, which timing sign-off would fail. The unit
+       testbench of the gated queue (``make unit``) passes on such a queue
+       too, and fails on one whose entries open on any push.
+     - survives
+   * - top
+     - 14
+     - Bit 73 of entry 0 of bid buffer 4 in the crossbar is inverted
+     - The crossbar's unit testbench (``make unit``), which checks every
+       bid's lookup at injection, gives 27,776 errors with that bit inverted
+       in entry 0 of every bid buffer. The bench at the ports does not reach
+       that bit with a value that an output shows.
+     - caught by the unit testbench
+   * - top
+     - 15, 19, 99
+     - Release 1.2's top mutants 11, 18 and 98 (the return decoder's flip
+       compare, the misses counter's saturation, the stage's slot release),
+       drawn again under new numbers
+     - As for 11, 18 and 98 above: the SEC-DED, counter and slot release
+       unit testbenches catch them
+     - caught by the unit testbenches
+   * - partition
+     - 2, 93
+     - Release 1.2's partition mutants 2 and 94 (the phase load's scan
+       mode term, the return FIFO's write while cleared)
+     - Argued equivalent, as for 2 and 94 above
+     - survive
+
 Open findings of the reset tests
 ================================
 

@@ -11,12 +11,42 @@ ports, words and registers are specified in the Takahe-LPM interface, and the
 floorplan, clocks, resets and budgets in the Takahe-LPM specification. These
 notes add what the chip needs beyond them.
 
-Measured figures come from the release run of ``make signoff`` at commit
-``e9baed8``, whose routed partition is run part-06 and whose routed top is run
-top-11. The release 1.1 run at ``cf7644b`` rebuilt the same layouts and hand-off
-views byte for byte. The release 1.2 run at ``32011f5`` rebuilt the same
-layouts byte for byte before it changed the top by its ECO (run top-14). Each table names its run, in a column or
-in the sentence before it.
+Measured figures come from the release runs of ``make signoff``. Release 1.3's,
+at commit ``0539bdd``, built the routed partition of run part-09 and the routed
+top of run top-15. The earlier releases' runs built part-06 and top-11 (release
+1.0 at ``e9baed8``, rebuilt byte for byte by release 1.1 at ``cf7644b`` and by
+release 1.2 at ``32011f5``, which then changed the top by its ECO, run top-14).
+Each table names its run, in a column or in the sentence before it.
+
+Changes in release 1.3
+======================
+
+Release 1.3 keeps release 1.2's function, ports and pin order, and changes the
+clocking inside both levels. Both levels are laid out again, so every view
+changes: take the new views, netlists, parasitics and GDS together.
+
+- Core-clock registers that hold on most clocks and every SRAM's clock pin sit
+  behind integrated clock gates (``ICGx2_ASAP7_75t_R``): 118 in each partition
+  and 105 at the top, with 69.6% of the block's clock sinks behind them
+  (47,938 of 68,849). Each gate's test enable is the level's ``scan_en``, so
+  every register shifts as before. The specification, section Clock gating,
+  lists the gated groups.
+- The block's power at the bench workload falls from 388.6 mW to
+  BLOCK_POWER mW, a partition's from 39.5 mW to 17.8 mW (sign-off of part-09 and
+  top-15).
+- The SRAMs take every scan clock edge, as before, so the tables do not
+  survive a scan session. Load them again after it.
+- Insertion delay grew with the gates. The latest core-clock sink lies 554.0 ps
+  from the block's clock pin at SS (515.4 ps in release 1.0), against the limit
+  of 600 ps, and the skew across the block is 78.3 ps against 100 (flat timing
+  of part-09 and top-15). The mean arrivals at the top's port registers, by
+  which the port budgets count, are given under Insertion delay and balancing.
+- Each partition chain now runs through the partition's core flops, then its
+  half-clock flops, with one lockup latch ``DLLx1_ASAP7_75t_R`` between the two,
+  before the closing lockup latch. The chain lengths are unchanged (1,874 and
+  1,873), and the latches add no shift cycle.
+- The hand-off views of the top come from its final database again (release
+  1.2's came from its ECO).
 
 Changes in release 1.2
 ======================
