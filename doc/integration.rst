@@ -32,21 +32,53 @@ changes: take the new views, netlists, parasitics and GDS together.
   every register shifts as before. The specification, section Clock gating,
   lists the gated groups.
 - The block's power at the bench workload falls from 388.6 mW to
-  BLOCK_POWER mW, a partition's from 39.5 mW to 17.8 mW (sign-off of part-09 and
+  187.8 mW, a partition's from 39.5 mW to 17.8 mW (sign-off of part-09 and
   top-15).
 - The SRAMs take every scan clock edge, as before, so the tables do not
   survive a scan session. Load them again after it.
 - Insertion delay grew with the gates. The latest core-clock sink lies 554.0 ps
   from the block's clock pin at SS (515.4 ps in release 1.0), against the limit
   of 600 ps, and the skew across the block is 78.3 ps against 100 (flat timing
-  of part-09 and top-15). The mean arrivals at the top's port registers, by
-  which the port budgets count, are given under Insertion delay and balancing.
+  of part-09 and top-15). The sign-off's mean clock arrivals at the top's
+  registers moved as the table below gives. The table under Insertion delay and
+  balancing holds release 1.0's means, read by the layout tool; move your
+  neighbour registers by the change in this table.
 - Each partition chain now runs through the partition's core flops, then its
   half-clock flops, with one lockup latch ``DLLx1_ASAP7_75t_R`` between the two,
   before the closing lockup latch. The chain lengths are unchanged (1,874 and
   1,873), and the latches add no shift cycle.
 - The hand-off views of the top come from its final database again (release
   1.2's came from its ECO).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Clock at the top's registers (sign-off, mean)
+     - SS, top-13 (ps)
+     - SS, top-15 (ps)
+     - FF, top-13 (ps)
+     - FF, top-15 (ps)
+   * - ``core_clk``
+     - 520.5
+     - 543.4
+     - 365.8
+     - 374.7
+   * - ``half_clk`` (``pipeN_*``, ``axi_*``)
+     - 565.5
+     - 570.8
+     - 389.9
+     - 388.3
+   * - ``update_clk`` (``upd_*``)
+     - 557.1
+     - 554.2
+     - 384.2
+     - 378.6
+   * - ``scan_clk``, shift mode
+     - 541.5
+     - 564.5
+     - 375.9
+     - 385.0
 
 Changes in release 1.2
 ======================

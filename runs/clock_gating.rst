@@ -87,4 +87,71 @@ G1 and G2
   sign-off's gating slack, at every corner in both modes, and passes at both
   levels.
 
-POWER_SECTION
+Power
+-----
+
+The sign-off's power at the bench workload (``test=workload``, mode ``func``,
+TT), by group, before (part-08, top-14) and after (part-09, top-15), as
+``scripts/power_report.py`` reads it from each run:
+
+=========================  ==============  ==============  ==============  ==============
+Group (mW)                 Partition 1.2   Partition 1.3   Block 1.2       Block 1.3
+=========================  ==============  ==============  ==============  ==============
+Clock tree                 4.532           2.348           6.259           4.412
+Sequential                 10.108          3.472           12.267          7.022
+Combinational              1.974           1.648           4.754           4.289
+Macros                     22.878          10.379          365.377         172.060
+Leakage (in the above)     0.680           0.709           1.130           1.187
+Total                      39.492          17.847          388.658         187.782
+=========================  ==============  ==============  ==============  ==============
+
+The block's groups are the top's own cells, and its macros hold the eight
+partitions at their own run's figure, the result banks and the fixed memory
+power of the specification (7.0 mW a partition, 24 mW of result banks).
+
+The partition falls by 54.8%, against the aim of 15% (33.5 mW) and the goal of
+28.0 mW. The memories' clock pins give most of it: each memory's Liberty power
+falls from 3.17 mW to 0.63 to 0.75 mW, as its clock now toggles only with
+``ce`` (16 to 20% of clocks), 12.5 mW in all, as estimated. The
+flops fall from 10.1 mW to 3.5 mW and the tree from 4.5 to 2.3 mW, 8.8 mW
+together against 8.7 mW estimated less the gates' own 0.6 mW. By module
+(cells named by their module; synthesis names its gates by no module):
+
+==========================  ==============  ==============
+Module (mW)                 Release 1.2     Release 1.3
+==========================  ==============  ==============
+``u_stage``                 18.279          5.182
+Clock tree                  4.530           2.278
+``u_root_lookup``           3.500           0.838
+``u_return``                2.204           0.225
+Gates named by no module    1.978           1.652
+``u_bid_queue``             0.927           0.172
+``u_exit_queue``            0.680           0.123
+``u_table_access``          0.199           0.198
+``u_key_input``             0.147           0.147
+==========================  ==============  ==============
+
+The block falls by 51.7%, from 388.66 mW to 187.78 mW, against the aim of
+330 mW and the goal of 280 mW. Of it, 142.8 mW is the eight partitions at their
+own run's 17.85 mW, and the top's own part falls from 72.7 mW to 45.0 mW: the
+result banks' Liberty power from 25.4 mW to 5.3 mW (each bank's clock pin now
+toggles only with ``ce``, 14 to 20% of clocks), the flops from 12.3 to 7.0 mW
+and the tree from 6.3 to 4.4 mW. By module of the top:
+
+==========================  ==============  ==============
+Module (mW)                 Release 1.2     Release 1.3
+==========================  ==============  ==============
+``u_results``               31.412          9.151
+Clock tree                  6.255           4.342
+Gates named by no module    4.757           4.292
+``u_crossbar``              4.474           2.398
+``u_control``               1.176           0.213
+``u_engine``                0.498           0.460
+``u_clocks``                0.150           0.148
+==========================  ==============  ==============
+
+What was measured and what was not: the power figures and the memories'
+``ce`` duty are the sign-off's, from its gate-level run of the bench
+workload without cell delays, so glitch power is left out. The gates' share
+of open clocks was not read from the runs; the estimate took it as twice the
+flops' change share.

@@ -51,24 +51,25 @@ aim of 593, half of 1,185.
 Release 1.3
 -----------
 
-The gated partition's final layout (the release 1.3 layout)::
+The gated partition's final layout (run part-09, the release run's ``make
+lpm_partition/hold_classes``)::
 
    clocks           path       place    end     cells  loads   cts  route   eco   func  shift clear  near  deep      min   median
-   core>core        functional inside   D          53     43    22      0    31     53      0    40     8     5    -31.4     14.3
-   core>core        functional inside   macro     176    131    48      0   128    176      0    33    85    58    -32.0     -6.4
-   core>core        scan       inside   SI        147    131     0      0   147    147      0    99    48     0    -13.4      7.7
-   core>half        functional inside   D           3      2     0      0     3      3      0     0     3     0     -2.1     -2.1
-   core>out:core    functional boundary port       36     36     0      0    36     36      0    36     0     0     12.3     17.8
-   half>core        functional inside   macro       7      7     0      0     7      0      7     0     7     0     -4.7     -1.0
-   half>half        scan       inside   SI          1      1     0      0     1      1      0     1     0     0      8.8      8.8
-   in:core>core     functional boundary D         507    380    10      0   497      0    507    30   476     1    -23.7     -4.7
-   in:core>core     scan       boundary SI          9      4     2      0     7      0      9     1     5     3    -22.8    -18.4
-   in:half>half     functional boundary D          99     58     5      0    94      0     99    13    86     0     -9.5      1.5
+   core>core        functional inside   D          55     44    19      0    36     55      0    41     2    12    -66.3     15.3
+   core>core        functional inside   macro     175    134    51      0   124    175      0    38    82    55    -29.0     -6.1
+   core>core        scan       inside   SI        147    129     0      0   147    147      0    97    50     0    -10.8      7.7
+   core>half        functional inside   D           3      2     0      0     3      3      0     1     2     0     -1.3     -1.3
+   core>out:core    functional boundary port       41     41     0      0    41     41      0    41     0     0     11.0     17.9
+   half>core        functional inside   macro      11      8     0      0    11      0     11     0    11     0     -9.5     -9.3
+   in:core>core     functional boundary D         519    366    10      0   509      0    519    28   490     1    -23.4     -4.6
+   in:core>core     scan       boundary SI          8      4     2      0     6      0      8     1     4     3    -22.0    -19.9
+   in:half>half     functional boundary D          73     55     0      0    73     73      0     8    65     0     -8.5     -0.8
 
-   cells classed 1038 of 1038
+   cells classed 1032 of 1032
 
-1,038 cells, 12% fewer than release 1.2's 1,185, against the goal of 630:
-the goal is missed. The attempts, in the order made:
+1,032 cells, 13% fewer than release 1.2's 1,185, against the goal of 630:
+the goal is missed. 950 of them come from the hold ECO on the extracted wires
+and 82 from the repair before routing. The attempts, in the order made:
 
 1. Lockup latches and the hold ECO. The chains now run one domain at a
    time on the built tree and pass to the half tree through one lockup latch
@@ -87,9 +88,10 @@ the goal is missed. The attempts, in the order made:
    fell from 813 cells to 124, below release 1.2's 338: 1,483 cells.
 3. Early link input registers. The 500 registers that capture the link
    inputs take their clock from a buffer one level above their leaf. The
-   boundary class fell from 1,077 cells to 507: 1,038 cells.
+   boundary class fell from 1,077 cells to 507: 1,038 cells in that trial,
+   1,032 in the release run, whose layout ran with 4 threads.
 
-What limits it: the boundary classes (615 cells) need the registers' whole
+What limits it: the classes at the inputs (600 cells) need the registers' whole
 insertion delay in data delay, because the port budget lets a link input
 change at the clock pin's edge, and the gated tree is about 30 ps deeper
 than release 1.2's. The scan shift class inside the partition grew from 45

@@ -22,3 +22,5 @@ top-12,cf7644b,takahe_lpm,finish,40.7,0.0,11.9,0,0,189453,56239,66,"release 1.1 
 part-08,32011f5,lpm_partition,finish,12.9,0.0,7.2,21,0,10164,46288,54.4,"release 1.2 run in a fresh clone, one make signoff: layout byte for byte part-07's; SIGNOFF PASS with 28 checks, setup +17.6 ps and hold +2.0 ps; mutants 29 of 30 and 19 of 20",1185,6706
 top-13,32011f5,takahe_lpm,finish,40.7,0.0,11.9,0,0,189453,56239,66,"release 1.2 run: release 1.1's top rebuilt byte for byte (top-12); SIGNOFF PASS with 29 checks, setup +45.7 ps and hold +9.5 ps",1306,16554
 top-14,32011f5,takahe_lpm,change,28.5,0.0,12.9,0,0,189481,56586,66,"release 1.2 ECO on top-13: error capture cones of 38 registers, 576 cells added, 229 removed, none moved or resized, 1443 nets routed again; SIGNOFF PASS with 30 checks (frozen included), setup +37.8 ps and hold +9.4 ps; own checks passed",,
+part-09,0539bdd,lpm_partition,finish,20.7,0.0,9.9,0,0,9413,37371,50.4,"release 1.3 run in a fresh clone, one make signoff: 118 clock gates, chains ordered on the tree with a lockup latch into the half tree, hold ECO on the extracted wires; SIGNOFF PASS with 28 checks, setup +29.6 ps, hold +9.7 ps, power 17.85 mW; mutants 29 of 30 and 19 of 20",1032,6562
+top-15,0539bdd,takahe_lpm,finish,53.6,0.0,12.2,0,0,188790,47603,66,"release 1.3 run: 105 clock gates, trees behind the gates built first, placer buffer trees without a reason taken out; SIGNOFF PASS with 29 checks, setup +40.6 ps, hold +9.6 ps, power 187.78 mW; mutants 26 of 30 and 19 of 20",1461,14827
