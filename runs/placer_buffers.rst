@@ -19,20 +19,20 @@ Release 1.2's placed top (read in place from that release's build) held
 final layout.
 The main classes:
 
-=============================================  =====  =======  ======  ======  ======  =====================================
-Net                                            Trees  Buffers  Length  >200um  Slack   Reason
-=============================================  =====  =======  ======  ======  ======  =====================================
-Partition ``ring_out`` to ``ring_in``            396    1,991     275    100%     409  slew on a long wire
-Logic to logic                                 1,875    3,692     104     20%     150  fanout, for the 21% over 32 loads
-Partition ``tbl`` to logic                       335      565     128     33%     255  partly long wires
-Logic to the partitions' ``tbl`` inputs          142      520  335-485    81%  270-290  long wires into all eight partitions
-Logic to the partitions' ``inj`` inputs          553      580     100      0%     539  none
-Register to logic and registers                  519      585      57      1%     444  none (10% over 32 loads)
-Logic to the partitions' ``ret`` inputs          210      372     122     27%     478  mostly none
-Partition ``exit`` to logic                      217      289     130      6%     457  none
-Partition ``bid`` to logic                       148      148     125      0%     500  none
+=============================================  =====  =======  =======  ======  =======  =====================================
+Net                                            Trees  Buffers   Length  >200um    Slack  Reason
+=============================================  =====  =======  =======  ======  =======  =====================================
+Partition ``ring_out`` to ``ring_in``            396    1,991      275    100%      409  slew on a long wire
+Logic to logic                                 1,875    3,692      104     20%      150  fanout, for the 21% over 32 loads
+Partition ``tbl`` to logic                       335      565      128     33%      255  partly long wires
+Logic to the partitions' ``tbl`` inputs          142      520  335-485     81%  270-290  long wires into all eight partitions
+Logic to the partitions' ``inj`` inputs          553      580      100      0%      539  none
+Register to logic and registers                  519      585       57      1%      444  none (10% over 32 loads)
+Logic to the partitions' ``ret`` inputs          210      372      122     27%      478  mostly none
+Partition ``exit`` to logic                      217      289      130      6%      457  none
+Partition ``bid`` to logic                       148      148      125      0%      500  none
 Result banks and logic                           354      669  166-240  23-59%  186-225  partly long wires
-=============================================  =====  =======  ======  ======  ======  =====================================
+=============================================  =====  =======  =======  ======  =======  =====================================
 
 Length and slack are medians. 4,910 buffers stood on nets of 200 um or more
 and 729 on nets of more than 32 loads, where a limit supports them. 3,814
