@@ -83,9 +83,14 @@ G1 and G2
   the sign-off's bench options; a model of the gate that raises its output in
   the update step fails it in both. Only core-clock registers are gated. The
   locked bench's reset runs pass on the gated RTL at both levels.
-- G2: each enable is checked against the rising edge at its gate by the
-  sign-off's gating slack, at every corner in both modes, and passes at both
-  levels.
+- G2: each enable has a setup and a hold check against the rising edge at its
+  gate. The sign-off's slack check, whose checks include the gating checks,
+  passes at every corner in both modes at both levels. Timed by the layout tool
+  on the extracted wires of the release layouts (the enable pins of every
+  ``ICG*`` cell, ``find_timing_paths -to``), the worst enable has +39.9 ps of
+  setup at SS in the partition, at the stage's link gate, whose enable gathers
+  the 24 slots' link writes, and +118.6 ps at the top, at a result bank's gate;
+  the worst hold is +87.0 and +77.1 ps at FF.
 
 Power
 -----
