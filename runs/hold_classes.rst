@@ -98,3 +98,30 @@ than release 1.2's. The scan shift class inside the partition grew from 45
 to 147 cells as the chains were ordered on the tree. The hold ECO adds
 delay cells in steps of 13 to 17 ps at FF and leaves hold at +10.5 ps
 against its 6 ps margin.
+
+Inserted cells of the partition
+-------------------------------
+
+``make lpm_partition/inserted_cells`` on the final partition of each release
+(release 1.2's read in place from its build):
+
+===============================================  =============  =============
+Class (``inserted_cells.rpt``, final)            Release 1.2    Release 1.3
+===============================================  =============  =============
+Hold cells before routing                        1,185          82
+Hold cells in the ECO on the extracted wires     0              950
+Global placement buffers                         2,998          2,332
+Setup repair buffers                             580            788
+Setup repair, rebuilt logic                      324            436
+Design repair, slew                              10             26
+Port buffers, inputs and outputs                 1,017          1,017
+Tie cells                                        8              18
+Clock tree buffers                               307            644
+Clock buffers at memories                        5              5
+Scan enable buffers                              264            254
+Lockup latches                                   4              8
+All inserted cells                               6,706          6,562
+===============================================  =============  =============
+
+The clock tree doubled with the trees behind the gates and the buffers at the
+early link input registers, and the chains gained a lockup latch each.
