@@ -80,7 +80,20 @@ folder of its own, the partition's (``-j 4``) beside the top's sign-off and the 
 
 The partition's release bars ran for 34 minutes, with the DRC deck on the same 44 of the
 die's 216 windows as the sign-off and the recorded figures compared (``record``). The
-top's were started at 09:55; @TOP_REL@
+top's were started at 09:55, beside the own checks and the hand-off views, and ran for
+67 minutes, most of them in the DRC deck (592 of the die's 2,958 windows):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2932 s
+   PASS  drc          3 of 3 items passed, 3996 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS takahe_lpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.2's release bars had not been run to a verdict; release 1.1's had passed at both
+levels.
 
 Own checks
 ----------
