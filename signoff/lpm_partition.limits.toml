@@ -36,8 +36,8 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.100]
 
 # Outline: a 1.6:1 rectangle at about 53% utilization (cells, taps and memories over the
-# core), which at the frozen RTL is 53% to 56%
+# core), which at release 1.3's placed area of 9,413 um2 is 53% to 56%
 [[goal]]
 figure = "die_area_um2"
-min = 18750
-max = 19800
+min = 17350
+max = 18360

@@ -102,4 +102,4 @@ max = 48
 # spine that the upright result banks need
 [[goal]]
 figure = "die_area_um2"
-max = 296000
+max = 280000
