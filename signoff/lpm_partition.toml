@@ -81,8 +81,12 @@ output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# Power at the bench workload, from release 1.2's breakdown (runs/power_release_1_2.rst):
-# 39.49 mW less the 12.46 mW that the memories' gated clock pins save, plus the gates' own
+# Power at the bench workload, from release 1.3's figure of 17.847 mW (the release 1.3 record)
+# less the expected savings of the smaller outline, read from that run's instance power: the
+# wires, whose share of the 2.724 mW of switching power is taken as 60%, shorten with the
+# outline's sides by 2.5% (0.041 mW), and about 400 of the 1,032 hold cells, 0.041 mW in
+# all, go (0.016 mW). Expected 17.79 mW; the goal adds 0.05 mW for the layout's spread and
+# rounds up to 0.01 mW, which is also release 1.3's figure rounded down.
 [[goal]]
 figure = "power_mw"
-max = 28.0
+max = 17.84
