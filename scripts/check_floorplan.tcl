@@ -56,15 +56,20 @@ foreach macro $macros {
 set core_area [expr {[$core dx] * [$core dy] / double($units * $units)}]
 
 # Check the utilization
-# The 53% target is the partition's; the top's core is set by the partitions and channels.
-# It holds for the built layout, with the clock tree and the repairs, so a placed database
-# only reports its figure. The gated partition is placed at 49.4%.
+# The band is the partition's; the top's core is set by the partitions and channels. It holds
+# for the built layout, with the clock tree and the repairs, so a placed database only
+# reports its figure.
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set tree_built [llength [lmap inst [$block getInsts] {expr {[string match clkbuf* [$inst getName]] ? $inst : [continue]}}]]
-if {[info exists utilization_target] && !$tree_built} {
-  puts [format "INFO  %-22s %.1f%% of the core (cells, taps and macros) before the clock tree, target %.0f%% within 3 points once built" utilization $utilization $utilization_target]
-} elseif {[info exists utilization_target]} {
-  item utilization [expr {abs($utilization - $utilization_target) <= 3.0}] [format "%.1f%% of the core (cells, taps and macros), target %.0f%% within 3 points" $utilization $utilization_target]
+if {[info exists utilization_band]} {
+  lassign $utilization_band utilization_low utilization_high
+  set band [format "band %.0f%% to %.0f%%" $utilization_low $utilization_high]
+}
+if {[info exists utilization_band] && !$tree_built} {
+  puts [format "INFO  %-22s %.1f%% of the core (cells, taps and macros) before the clock tree, %s once built" utilization $utilization $band]
+} elseif {[info exists utilization_band]} {
+  item utilization [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] \
+    [format "%.2f%% of the core (cells, taps and macros), %s" $utilization $band]
 } else {
   puts [format "INFO  %-22s %.1f%% of the core (cells, taps and macros), no target at this level" utilization $utilization]
 }

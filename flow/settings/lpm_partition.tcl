@@ -36,6 +36,6 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 32
 
 # Limits of the level
-set utilization_target 53
+set utilization_band {53 56}
 set level_top_layer M6
 set scan_length_spread 2
