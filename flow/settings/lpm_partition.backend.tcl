@@ -35,12 +35,15 @@ set setup_margin 0
 set hold_margin -20
 
 # Global routing
-# The global routes keep 10% of each layer's tracks for detailed routing. With gates, the
+# The global routes keep 8% of each layer's tracks for detailed routing. With gates, the
 # partition's clock tree takes 18.2 mm of wire (5.1 mm without), and at a reserve of 25%
 # the global routes kept 41 to 57 edges over capacity, each with free tracks. Release 1.2's
-# detailed routing had cleared such routes (21 edges over) in six rounds. At 10% the global
-# routes fit, and detailed routing ends clean after its first round.
-set routing_adjustment 0.1
+# detailed routing had cleared such routes (21 edges over) in six rounds. At 10% the outline
+# of release 1.3 fitted, but the smaller outline of release 1.4 packs the same stage logic
+# into a southern band 7% smaller, and after timing repair one edge beside the slot array
+# stayed one track over. Spreading the cells instead (density 0.55) cleared it and cost
+# 9 ps of setup on the global routes.
+set routing_adjustment 0.08
 
 # Detailed routing
 set route_iterations 64

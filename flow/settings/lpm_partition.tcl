@@ -1,10 +1,13 @@
 # Pipe partition settings
 
 # Floorplan
-# The outline stands on its short edge at about 1:1.6. Macros sit flush with the core, so the
-# margin holds only the pins and the edge of the power grid.
-set die_width 110.214
-set die_height 174.96
+# The outline stands on its short edge at 1:1.6. The core holds the placed area of cells, taps
+# and memories (9,413 um2 in release 1.3) at 53% or more: 17,760 um2 would be exactly 53%, and
+# 1.6:1 rounded down to whole sites and rows gives 105.30 x 168.48 um (1,950 sites, 624 rows,
+# 17,741 um2, 53.06%). Macros sit flush with the core, so the margin holds only the pins and
+# the edge of the power grid.
+set die_width 107.46
+set die_height 170.64
 set core_margin 1.08
 set macro_halo 1.0
 # Stacked node banks stand 21 M4 tracks apart, because a read data pin 48 nm above the lower
