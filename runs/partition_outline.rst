@@ -123,7 +123,10 @@ Two fixes were tried on the global routes:
 
 Detailed routing then ended with no violation, but it reached none only in its sixth
 round (9,958, 3,996, 1,821, 1,031 and 525 violations before it), where release 1.3's did
-in its second. The outline has little routing room to spare in the stage band.
+in its second. A trial that routed the same placement in detail at 10%, with the one edge
+over allowed, reached none in its second round too (10,037 violations, then 0). The
+smaller reserve fits the global routes at the cost of more work for detailed routing, so
+the outline has little routing room to spare in the stage band.
 
 Results
 ~~~~~~~

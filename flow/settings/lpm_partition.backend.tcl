@@ -42,7 +42,8 @@ set hold_margin -20
 # of release 1.3 fitted, but the smaller outline of release 1.4 packs the same stage logic
 # into a southern band 7% smaller, and after timing repair one edge beside the slot array
 # stayed one track over. Spreading the cells instead (density 0.55) cleared it and cost
-# 9 ps of setup on the global routes.
+# 9 ps of setup on the global routes. At 8% detailed routing needs six rounds to end clean,
+# where it needed two on the same placement at 10%.
 set routing_adjustment 0.08
 
 # Detailed routing
