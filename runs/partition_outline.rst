@@ -159,8 +159,19 @@ Hold buffers of the hold ECO   950                   1,107
 Router violations              0                     0
 =============================  ====================  ====================
 
-The hold ECO put in 157 more buffers than in release 1.3, so the new outline needs more
-hold delay on its extracted wires. The sign-off command's layout and timing checks were
+The hold ECO put in 157 more buffers than in release 1.3. By ``make
+lpm_partition/hold_classes`` the partition holds 1,239 hold cells against release 1.3's
+1,032 (goal 630). Most of the growth is at the output ports (41 to 166 cells, 159 of
+which clear hold without their cell, median +15.0 ps) and at the link inputs (519 to 575
+cells):
+
+.. code-block:: text
+
+   core>out:core    functional boundary port     166    166     0      0   166    166      0   159     7     0      3.4     15.0
+   in:core>core     functional boundary D         575    364    39      0   536      0    575    23   552     0    -13.4     -6.6
+   hold classes: MISS 1239 hold cells, over the goal of 630
+
+The sign-off command's layout and timing checks were
 run on the final partition (``--only placement,macros,grid,routing,slack,clocks,electrical``),
 and all seven passed:
 
