@@ -171,9 +171,8 @@ cells):
    in:core>core     functional boundary D         575    364    39      0   536      0    575    23   552     0    -13.4     -6.6
    hold classes: MISS 1239 hold cells, over the goal of 630
 
-The sign-off command's layout and timing checks were
-run on the final partition (``--only placement,macros,grid,routing,slack,clocks,electrical``),
-and all seven passed:
+The sign-off command's layout and timing checks were run on the final partition
+(``--only placement,macros,grid,routing,slack,clocks,electrical``), and all seven passed:
 
 .. code-block:: text
 
@@ -183,8 +182,8 @@ and all seven passed:
 
 Against release 1.3's sign-off (setup +29.6 ps, hold +9.7 ps, 400,102 um of wire), setup
 gains 8.9 ps and hold loses 2.4 ps, on the same length of wire. The other checks of the
-sign-off, among them the goals, power, IR drop, DRC and LVS, and the partition's hold
-cells by class and its flat timing with the top were not run on this outline.
+sign-off, among them the goals, power, IR drop, DRC and LVS, and the partition's flat
+timing with the top were not run on this outline.
 
 The top's die
 ~~~~~~~~~~~~~
