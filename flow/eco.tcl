@@ -33,7 +33,8 @@ foreach inst [$block getInsts] {
 # Repair slew and hold on the extracted wires
 # A net whose slew met its limit on the global routes can miss it once routed. The earlier
 # stages repair only large hold misses, because the global routes price the clock early. The
-# level's settings name the hold margin and the delay cells that this repair may take.
+# level's settings name the hold margin, the delay cells that this repair may take, and
+# whether it pads ends that already meet the margin.
 global_route -start_incremental
 set touched {}
 set added {}
@@ -127,7 +128,7 @@ repair_design -slew_margin $eco_slew_margin
 set slew_buffers [note_changes $before eco_slew_repair]
 set before [master_names]
 unset_dont_use $eco_hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}[expr {$eco_hold_missed_only ? "-hold_missed_only" : ""}]
 set_dont_use $eco_hold_cells
 set hold_buffers [note_changes $before eco_hold_repair]
 puts "eco: $slew_buffers slew and $hold_buffers hold buffers on the extracted wires, $resized cells resized"

@@ -57,6 +57,14 @@ set eco_slew_margin 5
 set eco_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set eco_hold_loads {}
 
+# Pad no end that meets the hold margin
+# Left to itself the repair also pads ends that already meet the margin. On release 1.3's
+# routed partition it put in 950 cells, every one at the link outputs (15 ps or more before
+# the ECO) and every scan shift cell that clears hold without its cell (8 ps or more) among
+# them. Repairing only the ends that miss took 375 cells and left hold at 6.4 ps at FF in
+# both modes, each corner timed in a session of its own.
+set eco_hold_missed_only 1
+
 # Finish
 # Taps stay where they are, and every other gap in the rows gets a filler of its
 # neighbours' threshold voltage. Decap cells put in after routing can break spacing to the

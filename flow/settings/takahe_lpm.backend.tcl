@@ -92,6 +92,10 @@ set eco_slew_margin 5
 set eco_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set eco_hold_loads {}
 
+# Pad ends that meet the hold margin too
+# The top's hold cells have not been read by class without this padding.
+set eco_hold_missed_only 0
+
 # Finish
 # The spine and channels leave wide gaps in the rows, which single-site fillers alone would
 # fill with several million cells, so decap cells of each threshold take the gaps first.
