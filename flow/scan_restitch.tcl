@@ -65,6 +65,19 @@ foreach inst [$block getInsts] {
 }
 puts "scan order: [dict size $flop_domain] scan flops on the tree"
 
+# Read each scan flop's clock arrival
+# A level that sets scan_order_tolerance orders its chains by the latest arrival at the slow
+# corner, on the placement estimate, which the floorplan and scan check reads again.
+set flop_arrival {}
+if {[info exists scan_order_tolerance]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach flop [dict keys $flop_domain] {
+    dict set flop_arrival $flop [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
+  }
+  puts "scan order: clock arrivals of [dict size $flop_arrival] scan flops read"
+}
+
 # Trace one chain back from its scan output
 # Buffers next to the ports stay. The chain's new last flop takes over the first pin back
 # from the scan output whose net serves the scan output alone, so that a buffer that also
@@ -129,6 +142,59 @@ proc trace_own_chain {index} {
     }
     lappend between {*}$buffers
   }
+}
+
+# Order items from later to earlier clock arrival
+# The next item is the nearest one that arrives no later than the last so far, within the
+# tolerance, so that the hop needs no hold delay. Where none is left, the nearest follows.
+# An item is a leaf (x, y, flops, latest arrival) or a flop (x, y, members, first arrival,
+# last arrival). A leaf starts at the nearest of its flops within the tolerance of its latest.
+proc arrival_order {items start last kind} {
+  global scan_order_tolerance
+  set ordered {}
+  lassign $start x y
+  while {[llength $items]} {
+    set best ""
+    set best_distance ""
+    set fallback ""
+    set fallback_distance ""
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+      if {$last eq "" || [lindex $item 3] <= $last + $scan_order_tolerance} {
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      if {$fallback_distance eq "" || $distance < $fallback_distance} {
+        set fallback $index
+        set fallback_distance $distance
+      }
+      incr index
+    }
+    if {$best eq ""} {
+      set best $fallback
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    if {$kind eq "leaf"} {
+      set flops [lindex $item 2]
+      set latest [lindex $item 3]
+      set late [lmap flop $flops {expr {[lindex $flop 3] >= $latest - $scan_order_tolerance ? $flop : [continue]}}]
+      set first [lindex [nearest_order $late [list $x $y]] 0]
+      set rest [lreplace $flops [lsearch -exact $flops $first] [lsearch -exact $flops $first]]
+      set flops [list $first {*}[arrival_order $rest [lrange $first 0 1] [lindex $first 4] flop]]
+      lappend ordered {*}$flops
+      lassign [lindex $flops end] x y
+      set last [lindex $flops end 4]
+    } else {
+      lappend ordered $item
+      lassign $item x y
+      set last [lindex $item 4]
+    }
+  }
+  return $ordered
 }
 
 # Order a list of items by nearest neighbour from a point
@@ -200,7 +266,11 @@ foreach bterm [$block getBTerms] {
     if {[regexp {^(.*_sync\.)first(.*)$} [$flop getName] -> prefix suffix]} {
       lappend members [$block findInst ${prefix}q$suffix]
     }
-    dict lappend groups [list [dict get $flop_domain $flop] [dict get $flop_leaf $flop]] [list {*}[centre_of $flop] $members]
+    set item [list {*}[centre_of $flop] $members]
+    if {[dict size $flop_arrival]} {
+      lappend item [dict get $flop_arrival $flop] [dict get $flop_arrival [lindex $members end]]
+    }
+    dict lappend groups [list [dict get $flop_domain $flop] [dict get $flop_leaf $flop]] $item
   }
 
   # Order the domains, then the leaves of each domain, then each leaf's flops
@@ -213,6 +283,14 @@ foreach bterm [$block getBTerms] {
       set xs [lmap item $items {lindex $item 0}]
       set ys [lmap item $items {lindex $item 1}]
       lappend leaves [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $items]
+    }
+    if {[dict size $flop_arrival]} {
+      set leaves [lmap leaf $leaves {list {*}$leaf [tcl::mathfunc::max {*}[lmap item [lindex $leaf 2] {lindex $item 3}]]}]
+      foreach item [arrival_order $leaves $point "" leaf] {
+        lappend order {*}[lindex $item 2]
+        set point [lrange $item 0 1]
+      }
+      continue
     }
     foreach leaf [nearest_order $leaves $point] {
       foreach item [nearest_order [lindex $leaf 2] $point] {
@@ -289,6 +367,20 @@ foreach bterm [$block getBTerms] {
     }
   }
   puts "scan order: chain $index has [llength $order] flops, [expr {[llength $order] - 1 - $leaf_changes}] hops within a leaf and $leaf_changes between leaves"
+  if {[dict size $flop_arrival]} {
+    set rising 0
+    set wire 0
+    foreach flop [lrange $order 0 end-1] next [lrange $order 1 end] {
+      lassign [centre_of $flop] x0 y0
+      lassign [centre_of $next] x1 y1
+      set wire [expr {$wire + abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {[dict get $flop_domain $flop] eq [dict get $flop_domain $next]
+          && [dict get $flop_arrival $next] > [dict get $flop_arrival $flop] + $scan_order_tolerance} {
+        incr rising
+      }
+    }
+    puts [format "scan order: chain %d has %d hops to a later clock by over %.1f ps, %.0f um from flop to flop" $index $rising $scan_order_tolerance [expr {$wire / double([$block getDbUnitsPerMicron])}]]
+  }
   puts $report "$index [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
 }
 close $report
