@@ -279,6 +279,7 @@ set bad_ends {}
 set missing_latches {}
 set unlatched {}
 set domain_latches 0
+set sequences {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain]} continue
   lassign [trace_chain [$bterm getName]] start chain_flops latches partitions sequence
@@ -291,6 +292,7 @@ foreach bterm [$block getBTerms] {
     lappend broken "$chain (through $partitions)"
   }
   lappend chained {*}$chain_flops
+  dict set sequences $chain $sequence
 
   # Check the chain's ends and synchronizers
   # A synchronizer's first stage must be followed by its own second stage, so it can never
@@ -350,6 +352,105 @@ if {[info exists scan_lockup_latch] && $tree_built} {
 } elseif {[info exists scan_lockup_latch]} {
   puts [format "INFO  %-22s %s" chain_domains "no clock tree yet, so the chains are not yet ordered on it; checked on the built tree"]
 }
+
+# Check the order by clock arrival
+# Within a domain each hop must go to a clock no later than its own, within the level's
+# tolerance. A hop to a later clock is allowed only where every flop still ahead in its leaf,
+# or on a hop between leaves every leaf still ahead in that domain of the chain, arrives
+# later. A synchronizer's two stages keep their order.
+# Arrivals are the latest at the slow corner on the placement estimate, as the chains were
+# ordered. The check allows 2 ps either way, because the repairs after the order move the
+# tree's arrivals a little.
+if {[info exists scan_order_tolerance] && $tree_built} {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set ::clock_tree_built 1
+  read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$::env(DESIGN).func.sdc"}]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set tolerance [expr {$scan_order_tolerance + 2.0}]
+  set ahead_tolerance [expr {$scan_order_tolerance - 2.0}]
+  set against {}
+  set allowed 0
+  set level_hops 0
+  set order_wire 0
+  dict for {chain sequence} $sequences {
+    set segments {}
+    set segment {}
+    set previous_domain ""
+    foreach inst $sequence {
+      if {[string match DLL* [[$inst getMaster] getName]]} {
+        lappend segments $segment
+        set segment {}
+        set previous_domain ""
+        continue
+      }
+      set domain [clock_domain $inst]
+      if {$previous_domain ne "" && $domain ne $previous_domain} {
+        lappend segments $segment
+        set segment {}
+      }
+      set pin [get_pins [$inst getName]/CLK]
+      lappend segment [list $inst [[$inst findITerm CLK] getNet] [get_property $pin arrival_max_rise]]
+      set previous_domain $domain
+    }
+    lappend segments $segment
+    foreach segment $segments {
+      set latest {}
+      set first_position {}
+      set position 0
+      foreach entry $segment {
+        lassign $entry inst leaf arrival
+        if {![dict exists $first_position $leaf]} {
+          dict set first_position $leaf $position
+          dict set latest $leaf $arrival
+        }
+        dict set latest $leaf [expr {max([dict get $latest $leaf], $arrival)}]
+        incr position
+      }
+      set position 0
+      foreach entry [lrange $segment 0 end-1] next [lrange $segment 1 end] {
+        incr position
+        lassign $entry inst leaf arrival
+        lassign $next next_inst next_leaf next_arrival
+        set order_wire [expr {$order_wire + abs([[$next_inst getBBox] xMin] - [[$inst getBBox] xMin]) + abs([[$next_inst getBBox] yMin] - [[$inst getBBox] yMin])}]
+        if {[regexp {^(.*_sync\.)first(.*)$} [$inst getName] -> prefix suffix] && [$next_inst getName] eq "${prefix}q$suffix"} continue
+        if {$next_arrival <= $arrival + $tolerance} {
+          incr level_hops
+          continue
+        }
+        set earlier_ahead 0
+        if {$leaf eq $next_leaf} {
+          foreach ahead [lrange $segment $position end] {
+            if {[lindex $ahead 1] eq $leaf && [lindex $ahead 2] <= $arrival + $ahead_tolerance} {
+              set earlier_ahead 1
+              break
+            }
+          }
+        } else {
+          dict for {ahead ahead_position} $first_position {
+            if {$ahead_position >= $position && [dict get $latest $ahead] <= $arrival + $ahead_tolerance} {
+              set earlier_ahead 1
+              break
+            }
+          }
+        }
+        if {$earlier_ahead} {
+          lappend against [format "%s to %s +%.1f ps" [$inst getName] [$next_inst getName] [expr {$next_arrival - $arrival}]]
+        } else {
+          incr allowed
+        }
+      }
+    }
+  }
+  item chain_order [expr {[llength $against] == 0 && $level_hops > 0}] \
+    [format "hops to a clock no later than %.1f ps: %d, to a later one with none earlier ahead: %d, against the order: %d %s" \
+      $tolerance $level_hops $allowed [llength $against] [lrange $against 0 4]]
+  puts [format "INFO  %-22s %.0f um from flop to flop in all chains" chain_wire [expr {$order_wire / double($units)}]]
+} elseif {$tree_built} {
+  puts [format "INFO  %-22s %s" chain_order "this level orders its chains by location, not by clock arrival"]
+}
+
 item chain_ends [expr {[llength $bad_ends] == 0}] \
   "divider flops in chains and synchronizer first stages not followed by their second stage: [expr {$bad_ends eq {} ? "none" : [lrange $bad_ends 0 9]}]"
 if {$scan_lockup_cell ne ""} {
