@@ -146,11 +146,12 @@ proc trace_own_chain {index} {
 
 # Order items from later to earlier clock arrival
 # The next item is the nearest one that arrives no later than the last so far, within the
-# tolerance, so that the hop needs no hold delay. Where none is left, the nearest follows.
+# tolerance, so that the hop needs no hold delay. Where none is left within the level's reach
+# beyond the nearest item, the nearest follows.
 # An item is a leaf (x, y, flops, latest arrival) or a flop (x, y, members, first arrival,
 # last arrival). A leaf starts at the nearest of its flops within the tolerance of its latest.
 proc arrival_order {items start last kind} {
-  global scan_order_tolerance
+  global scan_order_tolerance scan_order_reach
   set ordered {}
   lassign $start x y
   while {[llength $items]} {
@@ -173,7 +174,7 @@ proc arrival_order {items start last kind} {
       }
       incr index
     }
-    if {$best eq ""} {
+    if {$best eq "" || $best_distance > $fallback_distance + $scan_order_reach * [[ord::get_db_block] getDbUnitsPerMicron]} {
       set best $fallback
     }
     set item [lindex $items $best]

@@ -26,9 +26,12 @@ set half_clock_buffer BUFx4f_ASAP7_75t_SL
 # Within a domain each chain runs from later to earlier clock arrival, and a hop to a clock up
 # to 5 ps later counts as level. On release 1.3's routed partition a scan hop's hold slack at
 # FF fell from about 30 ps by about 1.07 ps for each ps of skew. Of a quarter of its hops, six
-# missed the hold margin, two at skews of 2 to 5 ps and four at over 10 ps.
+# missed the hold margin, two at skews of 2 to 5 ps and four at over 10 ps. A flop or leaf
+# that arrives no later is taken only within 8 um beyond the nearest one, because without
+# that bound the chains took 10% more wire and the global routes overflowed on one edge.
 set scan_lockup_latch DLLx1_ASAP7_75t_R
 set scan_order_tolerance 5.0
+set scan_order_reach 8.0
 
 # Timing repair
 # Before routing, hold is repaired only where it fails by more than 20 ps, and the rest on the
