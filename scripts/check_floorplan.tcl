@@ -355,12 +355,35 @@ if {[info exists scan_lockup_latch] && $tree_built} {
 
 # Check the order by clock arrival
 # Within a domain each hop must go to a clock no later than its own, within the level's
-# tolerance. A hop to a later clock is allowed only where every flop still ahead in its leaf,
-# or on a hop between leaves every leaf still ahead in that domain of the chain, arrives
-# later. A synchronizer's two stages keep their order.
-# Arrivals are the latest at the slow corner on the placement estimate, as the chains were
-# ordered. The check allows 2 ps either way, because the repairs after the order move the
-# tree's arrivals a little.
+# tolerance. A hop to a later clock is allowed only where every flop still ahead in its leaf
+# (or on a hop between leaves, every leaf still ahead in that domain of the chain) that
+# arrives no later lies further than the level's reach beyond the nearest one. Arrivals are
+# the latest at the slow corner on the placement estimate, and leaves are measured at their
+# flops' centre, as the chains were ordered. The check allows 3 ps and 3 um either way,
+# because the repairs after the order move the tree's arrivals and the flops a little. A
+# synchronizer's two stages keep their order.
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+proc earlier_within_reach {point candidates limit reach} {
+  set nearest ""
+  foreach candidate $candidates {
+    lassign $candidate x y
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    lappend distances [list $distance [lindex $candidate 2]]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  foreach entry $distances {
+    lassign $entry distance arrival
+    if {$arrival <= $limit && $distance <= $nearest + $reach} {
+      return 1
+    }
+  }
+  return 0
+}
 if {[info exists scan_order_tolerance] && $tree_built} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
@@ -368,8 +391,9 @@ if {[info exists scan_order_tolerance] && $tree_built} {
   read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$::env(DESIGN).func.sdc"}]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set tolerance [expr {$scan_order_tolerance + 2.0}]
-  set ahead_tolerance [expr {$scan_order_tolerance - 2.0}]
+  set rise_tolerance [expr {$scan_order_tolerance + 3.0}]
+  set ahead_tolerance [expr {$scan_order_tolerance - 3.0}]
+  set reach [expr {($scan_order_reach - 3.0) * $units}]
   set against {}
   set allowed 0
   set level_hops 0
@@ -391,51 +415,50 @@ if {[info exists scan_order_tolerance] && $tree_built} {
         set segment {}
       }
       set pin [get_pins [$inst getName]/CLK]
-      lappend segment [list $inst [[$inst findITerm CLK] getNet] [get_property $pin arrival_max_rise]]
+      lappend segment [list $inst [[$inst findITerm CLK] getNet] [get_property $pin arrival_max_rise] {*}[centre $inst]]
       set previous_domain $domain
     }
     lappend segments $segment
     foreach segment $segments {
-      set latest {}
-      set first_position {}
-      set position 0
-      foreach entry $segment {
-        lassign $entry inst leaf arrival
-        if {![dict exists $first_position $leaf]} {
-          dict set first_position $leaf $position
-          dict set latest $leaf $arrival
-        }
-        dict set latest $leaf [expr {max([dict get $latest $leaf], $arrival)}]
-        incr position
-      }
       set position 0
       foreach entry [lrange $segment 0 end-1] next [lrange $segment 1 end] {
         incr position
-        lassign $entry inst leaf arrival
-        lassign $next next_inst next_leaf next_arrival
-        set order_wire [expr {$order_wire + abs([[$next_inst getBBox] xMin] - [[$inst getBBox] xMin]) + abs([[$next_inst getBBox] yMin] - [[$inst getBBox] yMin])}]
+        lassign $entry inst leaf arrival x y
+        lassign $next next_inst next_leaf next_arrival next_x next_y
+        set order_wire [expr {$order_wire + abs($next_x - $x) + abs($next_y - $y)}]
         if {[regexp {^(.*_sync\.)first(.*)$} [$inst getName] -> prefix suffix] && [$next_inst getName] eq "${prefix}q$suffix"} continue
-        if {$next_arrival <= $arrival + $tolerance} {
+        if {$next_arrival <= $arrival + $rise_tolerance} {
           incr level_hops
           continue
         }
-        set earlier_ahead 0
+
+        # Gather what was still ahead: the leaf's own flops, or the leaves not yet started
+        set candidates {}
         if {$leaf eq $next_leaf} {
           foreach ahead [lrange $segment $position end] {
-            if {[lindex $ahead 1] eq $leaf && [lindex $ahead 2] <= $arrival + $ahead_tolerance} {
-              set earlier_ahead 1
-              break
+            if {[lindex $ahead 1] eq $leaf} {
+              lappend candidates [list [lindex $ahead 3] [lindex $ahead 4] [lindex $ahead 2]]
             }
           }
         } else {
-          dict for {ahead ahead_position} $first_position {
-            if {$ahead_position >= $position && [dict get $latest $ahead] <= $arrival + $ahead_tolerance} {
-              set earlier_ahead 1
-              break
-            }
+          set started {}
+          foreach before [lrange $segment 0 [expr {$position - 1}]] {
+            dict set started [lindex $before 1] 1
+          }
+          set ahead_leaves {}
+          foreach ahead [lrange $segment $position end] {
+            lassign $ahead - ahead_leaf ahead_arrival ahead_x ahead_y
+            if {[dict exists $started $ahead_leaf]} continue
+            dict lappend ahead_leaves $ahead_leaf [list $ahead_x $ahead_y $ahead_arrival]
+          }
+          dict for {ahead_leaf members} $ahead_leaves {
+            set xs [lmap member $members {lindex $member 0}]
+            set ys [lmap member $members {lindex $member 1}]
+            set arrivals [lmap member $members {lindex $member 2}]
+            lappend candidates [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] [tcl::mathfunc::max {*}$arrivals]]
           }
         }
-        if {$earlier_ahead} {
+        if {[earlier_within_reach [list $x $y] $candidates [expr {$arrival + $ahead_tolerance}] $reach]} {
           lappend against [format "%s to %s +%.1f ps" [$inst getName] [$next_inst getName] [expr {$next_arrival - $arrival}]]
         } else {
           incr allowed
@@ -444,8 +467,8 @@ if {[info exists scan_order_tolerance] && $tree_built} {
     }
   }
   item chain_order [expr {[llength $against] == 0 && $level_hops > 0}] \
-    [format "hops to a clock no later than %.1f ps: %d, to a later one with none earlier ahead: %d, against the order: %d %s" \
-      $tolerance $level_hops $allowed [llength $against] [lrange $against 0 4]]
+    [format "hops to a clock no later than %.1f ps: %d, to a later one with none earlier within reach ahead: %d, against the order: %d %s" \
+      $rise_tolerance $level_hops $allowed [llength $against] [lrange $against 0 4]]
   puts [format "INFO  %-22s %.0f um from flop to flop in all chains" chain_wire [expr {$order_wire / double($units)}]]
 } elseif {$tree_built} {
   puts [format "INFO  %-22s %s" chain_order "this level orders its chains by location, not by clock arrival"]
