@@ -4,7 +4,7 @@ source flow/corners.tcl
 source flow/settings/$::env(DESIGN).tcl
 source flow/settings/$::env(DESIGN).backend.tcl
 set level $::env(DESIGN)
-set margin [expr {[info exists ::env(ECO_MARGIN)] ? $::env(ECO_MARGIN) : 5}]
+set margin [expr {[info exists ::env(ECO_MARGIN)] ? $::env(ECO_MARGIN) : $eco_hold_margin}]
 
 # Check the inputs
 set hold_pattern {^(hold|eco_hold(_repair)?)[0-9]+$}
