@@ -92,10 +92,16 @@ $(addsuffix /inserted_cells,$(LEVELS)): %/inserted_cells: $(BUILD)/%/$(MEASURE_S
 # read in place while the report goes to this build.
 HOLD_BUILD ?= $(BUILD)
 
-# The goal comes from release 1.2's class reading: 617 loads still need delay on the
-# extracted wires once the chains pass between the trees through lockup latches, one delay
-# cell each but for 10 that take two, so about 627 cells (runs/hold_classes.rst).
-HOLD_CELL_GOAL ?= 630
+# The goal comes from release 1.4's class reading (Hold cells of the partition by class,
+# section Release 1.4). With the hold ECO repairing only missed ends and the chains ordered by
+# clock arrival, the partition holds 419 cells. Once both modes share one mean clock arrival,
+# the link inputs keep only their functional need, which lies within 9 ps beyond the 6 ps
+# margin for 299 of the 300 link input cells (ring_in_data and inj_data), so a link input
+# budget of 9 ps or more removes them: 419 - 299 = 120. Another 40 cover the spread between
+# layouts, because the classes outside the link inputs held 119 cells here and 152 on release
+# 1.3's routed layout with the same ECO: 160. With a budget under 9 ps the cells whose need
+# exceeds it stay, and the goal rises by their count.
+HOLD_CELL_GOAL ?= 160
 hold_report = $(BUILD)/measure/lpm_partition$(if $(filter-out final,$(MEASURE_STAGE)),_$(MEASURE_STAGE))_hold_classes
 lpm_partition/hold_classes: $(HOLD_BUILD)/lpm_partition/$(MEASURE_STAGE).odb $(HOLD_BUILD)/lpm_partition/cts.odb scripts/hold_classes.tcl
 	@mkdir -p $(BUILD)/measure
