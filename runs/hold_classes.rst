@@ -99,6 +99,172 @@ to 147 cells as the chains were ordered on the tree. The hold ECO adds
 delay cells in steps of 13 to 17 ps at FF and leaves hold at +10.5 ps
 against its 6 ps margin.
 
+Release 1.4 (draft)
+-------------------
+
+This section reads release 1.3's two classes of cells that clear hold
+without their cell, the 41 at the link outputs and the scan shift cells
+inside the partition, and records the changes that follow. The figures come
+from trials on release 1.3's routed database and from one layout of the
+changes on the release 1.3 outline, built from commit ``92d9472`` with 4
+threads. The class tables now count a cell as clear at the level's own hold
+ECO margin (6 ps here), so release 1.3's scan shift class reads 92 clear
+cells of 147 where the 5 ps threshold above read 97.
+
+Why the cells were inserted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every one of these cells was put in by the hold ECO's repair at an end that
+already met the 6 ps margin before the ECO. Unless it is told to repair only
+the ends that miss, the repair also pads ends that meet the margin. On
+release 1.3's routed database, with both corners loaded as in the ECO, the
+link outputs had 15.2 to 24.0 ps of hold slack at FF and the scan inputs of
+the 92 clear cells had 7.9 ps or more. Repeating the ECO on that database
+with ``-hold_missed_only`` gave::
+
+   eco: 0 slew and 950 hold buffers on the extracted wires, 0 cells resized   (as released)
+   eco: 0 slew and 375 hold buffers on the extracted wires, 0 cells resized   (missed ends only)
+
+==========================================  ===========  =================
+Trial ECO on release 1.3's routed database  As released  Missed ends only
+==========================================  ===========  =================
+Cells inserted by the ECO                   950          375
+Cells at the link outputs                   41           0
+Cells in front of a scan input (SI)         133          27
+Worst hold at FF, func and shift (ps)       9.9, 9.9     6.4, 6.4
+==========================================  ===========  =================
+
+The hold figures of the last row were read one corner a session, as sign-off
+reads them. The other suspects were ruled out by the same database:
+
+- Margin. Every one of these ends met the 6 ps margin before the ECO.
+- Several corners in one session. With both corners loaded, the hold slack
+  of the paths that end at a port or start at one moves by a median of 5 to
+  9 ps, because the port budgets count from one reference pin chosen for
+  both corners. At
+  ``ring_in_credit[2]`` it read 15.2 ps (func) and 23.4 ps (shift) at FF with
+  both corners loaded, and 21.3 ps and 16.8 ps with FF alone, so the link
+  outputs met the margin either way. The scan hops inside the partition read
+  the same in both kinds of session.
+- Lockup latches and scan enable buffers. None of these cells stands at a
+  lockup latch or a scan enable pin, and every scan cell is on a hop between
+  two flops of the core tree.
+
+The partition's hold ECO now repairs only missed ends
+(``eco_hold_missed_only`` in the partition's back-end settings). The top
+keeps the padding, since its cells have not been read this way.
+
+Chain order by clock arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Within each clock domain the chains now run from later to earlier clock
+arrival, read at the slow corner on the placement estimate when the chains
+are ordered on the built tree. Each next flop, or each next leaf, is the
+nearest one that arrives no more than 5 ps later than the last, so long as it
+lies within 8 um beyond the nearest of all. Otherwise the nearest follows. A
+synchronizer's two stages stay together, the domains still pass through
+lockup latches, and the chains keep 1,873 to 1,874 flops. The floorplan and
+scan check reads the arrivals again and fails a hop to a clock more than
+5 ps later wherever an earlier flop or leaf was left within reach, with
+3 ps and 3 um allowed for the repairs after the order. Release 1.3's final
+database, ordered by location, fails it::
+
+   FAIL  chain_order   hops to a clock no later than 8.0 ps: 7384, to a later one with none earlier within reach ahead: 60, against the order: 43
+
+=============================================  ===========  ============
+Chains, clock tree stage                       Release 1.3  Release 1.4
+=============================================  ===========  ============
+Hops to a clock over 5 ps later                146          72
+Chain wire from flop to flop (mm)              21.7         22.1
+=============================================  ===========  ============
+
+Without the 8 um reach only 21 hops went to a clock over 5 ps later, but the
+chains took 23.9 mm of wire and the global routes overflowed on one edge.
+
+Classes after the changes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lpm_partition/hold_classes`` on the layout of the changes::
+
+   clocks           path       place    end     cells  loads   cts  route   eco   func  shift clear  near  deep      min   median
+   core>core        functional inside   D           1      1     0      0     1      1      0     0     1     0      1.1      1.1
+   core>core        functional inside   macro      47     33    34      0    13     47      0     0    11    36    -30.6    -23.5
+   core>core        scan       inside   SI         23     23     0      0    23     23      0     0    23     0     -9.4     -1.3
+   core>half        functional inside   D           1      1     0      0     1      1      0     0     1     0     -1.4     -1.4
+   half>core        functional inside   macro       5      5     0      0     5      0      5     0     5     0     -8.9     -8.6
+   in:core>core     functional boundary D         300    299     3      0   297      0    300     0   300     0    -12.4     -5.1
+   in:core>core     scan       boundary SI          4      3     1      0     3      0      4     0     2     2    -22.8    -14.2
+   in:half>half     functional boundary D          38     38     0      0    38     38      0     0    38     0     -3.4      0.8
+
+   cells classed 419 of 419
+
+=======================================  ===========  ===============  ===========
+Class                                    Release 1.3  ECO change only  Release 1.4
+=======================================  ===========  ===============  ===========
+Link outputs (core>out:core)             41           0                0
+Scan shift inside (core>core SI)         147          24               23
+Link inputs (in:core>core D)             519          305              300
+Pipe inputs (in:half>half D)             73           42               38
+Memories (core>core and half>core)       186          60               52
+Other                                    66           26               6
+All                                      1,032        457              419
+=======================================  ===========  ===============  ===========
+
+"ECO change only" is the class reading of the trial ECO above on release
+1.3's routed database. The chain order takes the scan shift class from 24
+to 23 cells on top of the ECO change, because nearly all of the class was
+padding. Of those 23, 16 stand on hops to a clock over 8 ps later at SS,
+which the order took because no earlier flop or leaf was in reach, 3 on
+hops of 5 to 8 ps and 4 on hops within 5 ps.
+
+The stage reports, which time both corners in one session, and the same
+final databases timed one corner a session (setup and hold, ps):
+
+=========  ============  ============  ============  ============
+Scene      Release 1.3   Release 1.3,  Release 1.4   Release 1.4,
+                         one corner                  one corner
+=========  ============  ============  ============  ============
+SS, func   20.7, 26.2    8.1, 26.2     8.5, 21.3     12.7, 21.3
+FF, func   113.0, 9.9    119.1, 9.9    102.3, 6.1    107.2, 6.1
+SS, shift  592.2, 26.2   597.2, 26.2   597.6, 12.5   604.6, 19.6
+FF, shift  731.6, 9.9    737.7, 9.9    712.7, 6.1    717.9, 6.1
+=========  ============  ============  ============  ============
+
+No end is under 6 ps of hold in any scene one corner a session. The
+partition's sign-off ``slack`` and ``electrical`` checks pass on this
+layout, and the scan shift simulation passes on all four chains of the
+placed and of the final netlist. The simulation runs without delays, so it
+shows the chains' order and length, not their hold.
+
+The goal
+~~~~~~~~
+
+The goal follows from the classes after the changes, less what the shared
+mean clock arrival and the paired link budgets are expected to remove. Once
+both modes share the functional mean, the link inputs keep only their
+functional need. In this reading 299 of the 300 link input cells (189 on
+``ring_in_data``, 110 on ``inj_data``) need at most 9 ps beyond the 6 ps
+margin in the functional mode, so a link input budget of 9 ps or more
+removes them:
+
+- 419 cells after the changes, less 299 at the link inputs: 120.
+- 40 more for the spread between layouts: the classes outside the link
+  inputs held 119 cells here and 152 on release 1.3's routed database
+  with the same ECO.
+
+The goal is 160 cells (``HOLD_CELL_GOAL``). A budget under 9 ps leaves the
+cells whose need exceeds it, and the goal then rises by their count.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+The class reading and the ECO time both corners in one session. One corner
+a session at FF, the functional need of the link inputs reads about 6 ps
+larger (median without the cell -3.5 ps against +1.3 ps), and there a 9 ps
+budget removes only 123 of the 300 cells. The top, the flat timing, the
+partition's other sign-off checks and the new outline were not run with
+these changes.
+
 Inserted cells of the partition
 -------------------------------
 
