@@ -179,7 +179,10 @@ Chain wire from flop to flop (mm)              21.7         22.1
 =============================================  ===========  ============
 
 Without the 8 um reach only 21 hops went to a clock over 5 ps later, but the
-chains took 23.9 mm of wire and the global routes overflowed on one edge.
+chains took 23.9 mm of wire and the global routes overflowed on one gcell
+edge. With a reach of 16 um 48 hops went to a later clock, and the global
+routes overflowed on another edge. Both overflows were by one track, so the
+outline's routing reserve, not the chain wire alone, sets this limit.
 
 Classes after the changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,10 +234,28 @@ FF, shift  731.6, 9.9    737.7, 9.9    712.7, 6.1    717.9, 6.1
 =========  ============  ============  ============  ============
 
 No end is under 6 ps of hold in any scene one corner a session. The
-partition's sign-off ``slack`` and ``electrical`` checks pass on this
-layout, and the scan shift simulation passes on all four chains of the
-placed and of the final netlist. The simulation runs without delays, so it
-shows the chains' order and length, not their hold.
+partition's sign-off ``slack``, ``electrical`` and ``clocks`` checks pass
+on this layout, with less in hand than release 1.3 had:
+
+===========================================  ===========  ===========
+Sign-off figure                              Release 1.3  Release 1.4
+===========================================  ===========  ===========
+``setup_slack_ns`` (SS, func)                0.029631     0.021349
+``hold_slack_ns`` (FF, func)                 0.009733     0.003681
+===========================================  ===========  ===========
+
+Sign-off's worst hold ends are link inputs (``ring_in_data[193]``,
+``inj_data[15]``, 3.7 ps), which it reads 2.4 ps worse than the layout
+tool does one corner a session. The worst end between two registers has
+10.4 ps. Flat timing of this partition in release 1.3's top (``make
+flat_timing`` with the top's netlist and parasitics of release 1.3) passes
+in both modes at SS and FF, with hold at 6.1 ps at FF and setup at 31.3 ps
+at SS in the functional mode. Without the link output cells, the worst hold
+path out of the partitions there (``bid_data[8]`` into the crossbar) has
+14.4 ps at FF, where release 1.3's flat timing had 31.2 ps. The scan shift
+simulation passes on all four chains of the placed and of the final
+netlist. It runs without delays, so it shows the chains' order and length,
+not their hold.
 
 The goal
 ~~~~~~~~
@@ -261,9 +282,11 @@ What was not checked
 The class reading and the ECO time both corners in one session. One corner
 a session at FF, the functional need of the link inputs reads about 6 ps
 larger (median without the cell -3.5 ps against +1.3 ps), and there a 9 ps
-budget removes only 123 of the 300 cells. The top, the flat timing, the
-partition's other sign-off checks and the new outline were not run with
-these changes.
+budget removes only 123 of the 300 cells. Repairing and reading each corner
+in a session of its own would end that difference, but takes a second ECO
+session in the layout rules. The top was not rebuilt, the flat timing used
+release 1.3's top, and only three of the partition's sign-off checks were
+run. The new outline was not tried with these changes.
 
 Inserted cells of the partition
 -------------------------------
