@@ -181,8 +181,8 @@ Chain wire from flop to flop (mm)              21.7         22.1
 Without the 8 um reach only 21 hops went to a clock over 5 ps later, but the
 chains took 23.9 mm of wire and the global routes overflowed on one gcell
 edge. With a reach of 16 um 48 hops went to a later clock, and the global
-routes overflowed on another edge. Both overflows were by one track, so the
-outline's routing reserve, not the chain wire alone, sets this limit.
+routes overflowed on another edge. Both overflows were by one track, which
+shows how close this outline's global routes run to their reserve.
 
 Classes after the changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
