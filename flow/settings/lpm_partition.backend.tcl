@@ -23,7 +23,15 @@ set half_clock_inverter INVx4_ASAP7_75t_SL
 set half_clock_buffer BUFx4f_ASAP7_75t_SL
 
 # Scan order on the tree
+# Within a domain each chain runs from later to earlier clock arrival, and a hop to a clock up
+# to 5 ps later counts as level. On release 1.3's routed partition a scan hop's hold slack at
+# FF fell from about 30 ps by about 1.07 ps for each ps of skew. Of a quarter of its hops, six
+# missed the hold margin, two at skews of 2 to 5 ps and four at over 10 ps. A flop or leaf
+# that arrives no later is taken only within 8 um beyond the nearest one, because without
+# that bound the chains took 10% more wire and the global routes overflowed on one edge.
 set scan_lockup_latch DLLx1_ASAP7_75t_R
+set scan_order_tolerance 5.0
+set scan_order_reach 8.0
 
 # Timing repair
 # Before routing, hold is repaired only where it fails by more than 20 ps, and the rest on the
@@ -60,6 +68,14 @@ set eco_wire_scale 2
 set eco_slew_margin 5
 set eco_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set eco_hold_loads {}
+
+# Pad no end that meets the hold margin
+# Left to itself the repair also pads ends that already meet the margin. On release 1.3's
+# routed partition it put in 950 cells, every one at the link outputs (15 ps or more before
+# the ECO) and every scan shift cell that clears hold without its cell (8 ps or more) among
+# them. Repairing only the ends that miss took 375 cells and left hold at 6.4 ps at FF in
+# both modes, each corner timed in a session of its own.
+set eco_hold_missed_only 1
 
 # Finish
 # Taps stay where they are, and every other gap in the rows gets a filler of its
