@@ -1,13 +1,15 @@
 # Pipe partition settings
 
 # Floorplan
-# The outline stands on its short edge at 1:1.6. The core holds the placed area of cells, taps
-# and memories (9,413 um2 in release 1.3) at 53% or more: 17,760 um2 would be exactly 53%, and
-# 1.6:1 rounded down to whole sites and rows gives 105.30 x 168.48 um (1,950 sites, 624 rows,
-# 17,741 um2, 53.06%). Macros sit flush with the core, so the margin holds only the pins and
-# the edge of the power grid.
-set die_width 107.46
-set die_height 170.64
+# The outline stands on its short edge at 1:1.6, and its core holds the built partition's
+# cells, taps and memories at 53% or a little more. Release 1.3's placed area (9,413 um2) gave
+# a core of 105.30 x 168.48 um at 53.06%, but the hold cells that the ECO no longer pads took
+# the built area there down to 9,341 um2 (52.65%). The trial layouts point to about 9,330 um2
+# built, which at 53.4% needs 17,470 um2, and 1.6:1 rounded down to whole sites and rows
+# gives 104.49 x 167.13 um (1,935 sites, 619 rows, 17,463 um2). Macros sit flush with the
+# core, so the margin holds only the pins and the edge of the power grid.
+set die_width 106.65
+set die_height 169.29
 set core_margin 1.08
 set macro_halo 1.0
 # Stacked node banks stand 21 M4 tracks apart, because a read data pin 48 nm above the lower
@@ -25,7 +27,10 @@ set strap_pitch 5.4
 set top_power_layer M6
 
 # Placement
-set placement_density 0.62
+# The placer packs cells to 60% locally. At 62% the smaller core left one M4 edge of the slot
+# array (x 38.8 um, y 44 to 46 um) one track over its global route capacity, also with a
+# reserve of 7%, and 60% clears it for about 10 ps of setup on the global routes.
+set placement_density 0.60
 set placement_keep_resize 1
 set port_buffer BUFx2_ASAP7_75t_R
 set min_routing_layer M2
