@@ -127,6 +127,38 @@ set before [master_names]
 repair_design -slew_margin $eco_slew_margin
 set slew_buffers [note_changes $before eco_slew_repair]
 set before [master_names]
+
+# Swap thresholds on late paths
+# A path that the global routes priced within reach can miss setup on the extracted wires,
+# and the repair's own threshold swaps stop at its price of leakage. Each cell on a path
+# under the margin takes its SLVT twin, which has the same footprint and pins, so no cell
+# moves and no wire changes.
+if {[info exists eco_setup_margin]} {
+  set swapped 0
+  for {set round 0} {$round < 10} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_setup_margin]
+    if {![llength $paths]} break
+    set round_swaps 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base]} continue
+        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        if {$twin eq "NULL" || [$inst isDoNotTouch]} continue
+        $inst swapMaster $twin
+        incr round_swaps
+      }
+    }
+    incr swapped $round_swaps
+    puts [format "eco: setup round %d, %d paths under %.1f ps, worst %.1f ps, %d cells to SLVT" $round [llength $paths] $eco_setup_margin [get_property [lindex $paths 0] slack] $round_swaps]
+    if {!$round_swaps} break
+  }
+  puts "eco: $swapped cells swapped to SLVT for setup"
+  set before [master_names]
+}
 unset_dont_use $eco_hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin {*}[expr {$eco_hold_missed_only ? "-hold_missed_only" : ""}]
 set_dont_use $eco_hold_cells

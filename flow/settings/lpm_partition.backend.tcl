@@ -69,6 +69,12 @@ set eco_slew_margin 5
 set eco_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set eco_hold_loads {}
 
+# Setup on the extracted wires
+# Cells on paths within 10 ps of setup take their SLVT twins in the ECO. On the smaller
+# outline the stage's result paths came 16 ps short on the extracted wires, after the
+# repair on the global routes had been taken back for the hold it cost.
+set eco_setup_margin 10
+
 # Pad no end that meets the hold margin
 # Left to itself the repair also pads ends that already meet the margin. On release 1.3's
 # routed partition it put in 950 cells, every one at the link outputs (15 ps or more before
