@@ -114,6 +114,48 @@ if {$slew_limit eq ""} {
   item clock_slew [expr {[llength $over] == 0}] "$slew_text, at most $slew_limit ps, over: [llength $over] [lrange $over 0 4]"
 }
 
+# Report the mean clock arrival
+# The port budgets count from the mean of each clock's rising-edge registers, with macros,
+# clock gates and dividers left out. The registers behind the divided clocks' muxes are
+# given apart, because in shift mode they take the scan clock through the mux's scan input.
+set mux_registers {}
+foreach mux [get_cells -quiet -hierarchical -filter "ref_name =~ AO22*" *_mux?u_mux] {
+  set frontier [get_pins -of_objects $mux -filter "direction == output"]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier driver]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        lappend frontier [get_pins -of_objects $cell -filter "direction == output"]
+      } else {
+        dict set mux_registers [get_full_name $load] {}
+      }
+    }
+  }
+}
+proc mean_of {values} {
+  expr {[llength $values] ? [tcl::mathop::+ {*}$values] / double([llength $values]) : 0.0}
+}
+foreach clock [all_clocks] {
+  set behind {}
+  set others {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_full_name $cell] in $dividers || [get_property $cell ref_name] eq "lpm_partition"} continue
+    if {1 in [lmap output [get_pins -quiet -of_objects $cell -filter "direction == output"] {sta::is_clock $output}]} continue
+    set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    if {[dict exists $mux_registers [get_full_name $pin]]} {
+      lappend behind $arrival
+    } else {
+      lappend others $arrival
+    }
+  }
+  if {[llength $behind] + [llength $others] == 0} continue
+  puts [format "INFO  mean_arrival           %s: %d registers at %.1f ps, %d behind the divided clock muxes at %.1f ps, %d others at %.1f ps" \
+    [get_name $clock] [expr {[llength $behind] + [llength $others]}] [mean_of [concat $behind $others]] \
+    [llength $behind] [mean_of $behind] [llength $others] [mean_of $others]]
+}
+
 # Leave shift mode here
 if {$mode ne "func"} {
   puts "clock report: $level $mode $corner, $failures failed"
