@@ -45,20 +45,45 @@ set_output_delay {*}$half -min 0 $pipe_outputs
 # Every link is registered at both ends. Of the 864 ps that one core cycle leaves after
 # uncertainty, each end keeps 264 ps and the wire between them 336 ps, which covers the
 # longest hop (across the spine) and 100 ps of skew between partitions and the top.
+#
+# Hold is budgeted as a pair of figures, each counted from its own level's mean clock
+# arrival. Every link output must change no earlier than Y = 30 ps after the mean, so its
+# minimum output delay is -30 ps. A link output is a scan flop, an inverter and the port
+# buffer into 4 fF, and at FF the fastest of those cells (SDFHx1, INVx1 and BUFx2 in SLVT,
+# 5% early) take 40 ps from the flop's clock pin, which leaves 32 ps after the 8 ps hold
+# uncertainty. Only an output whose flop is clocked ahead of the mean needs hold delay here.
+#
+# A ring input may change X after the receiving partition's mean, with
+#   X <= Y + shortest wire - skew between the two partitions' clock pins
+#      = 30 + 0 - 20 = 10 ps.
+# The shortest wire crosses one 12 um channel in well under 1 ps and counts as 0. The skew
+# between two partitions' clock pins is what the block's 100 ps leaves after the partition's
+# own 80 ps. The channels have no rows, so a ring hop must close on this pair alone.
+#
+# A top link input comes from a register of the top in the spine, whose own cells take the
+# same 40 ps, and the top balances its registers to the partitions' and stops up to 15 ps
+# short, so
+#   X = 40 - 15 = 25 ps.
+# The pin skew and the uncertainty are left to the top, which times these paths through the
+# timing views and repairs them in the spine, where it has rows. The resets and the divider
+# phase leave registers of the top's equal-depth pipelines and are top links.
 set core [at_mean_arrival core_clk]
-set link_inputs [get_ports {ring_in_valid* ring_in_data* ring_out_credit* bid_credit inj_valid* inj_data* exit_credit ret_* tbl_valid tbl_op* tbl_bank* tbl_index* tbl_wdata* tbl_epoch}]
+set ring_inputs [get_ports {ring_in_valid* ring_in_data* ring_out_credit*}]
+set top_inputs [get_ports {bid_credit inj_valid* inj_data* exit_credit ret_* tbl_valid tbl_op* tbl_bank* tbl_index* tbl_wdata* tbl_epoch}]
 set link_outputs [get_ports {ring_out_valid* ring_out_data* ring_in_credit* bid_valid bid_stage* bid_data* inj_credit* exit_valid exit_data* tbl_rvalid tbl_rdata* epoch_empty*}]
-set_input_delay {*}$core -max 600 $link_inputs
-set_input_delay {*}$core -min 0 $link_inputs
+set_input_delay {*}$core -max 600 $ring_inputs
+set_input_delay {*}$core -min 10 $ring_inputs
+set_input_delay {*}$core -max 600 $top_inputs
+set_input_delay {*}$core -min 25 $top_inputs
 set_output_delay {*}$core -max 600 $link_outputs
-set_output_delay {*}$core -min 0 $link_outputs
+set_output_delay {*}$core -min -30 $link_outputs
 
 # Resets and divider phase, core clock
 # These leave registers of the top's equal-depth pipelines, so they are timed as links
 # and not as asynchronous inputs.
 set control_inputs [get_ports {core_rst_n half_rst_n div_phase}]
 set_input_delay {*}$core -max 600 $control_inputs
-set_input_delay {*}$core -min 0 $control_inputs
+set_input_delay {*}$core -min 25 $control_inputs
 
 # Scan ports, idle in this mode
 set scan_inputs [get_ports {scan_in*}]

@@ -31,3 +31,19 @@ set_input_delay {*}$scan -max 4000 $inputs
 set_input_delay {*}$scan -min 0 $inputs
 set_output_delay {*}$scan -max 4000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
+
+# Ring and top links, scan clock
+# The links keep the functional mode's hold budget, derived in the functional constraints:
+# outputs at least 30 ps after the mean, ring inputs from 10 ps and top link inputs from
+# 25 ps after it. The half clock mux takes the scan clock where its registers meet their
+# functional arrival, so the mean that these figures count from is within a ps of the
+# functional mode's.
+set ring_inputs [get_ports {ring_in_valid* ring_in_data* ring_out_credit*}]
+set top_inputs [get_ports {bid_credit inj_valid* inj_data* exit_credit ret_* tbl_valid tbl_op* tbl_bank* tbl_index* tbl_wdata* tbl_epoch core_rst_n half_rst_n div_phase}]
+set link_outputs [get_ports {ring_out_valid* ring_out_data* ring_in_credit* bid_valid bid_stage* bid_data* inj_credit* exit_valid exit_data* tbl_rvalid tbl_rdata* epoch_empty*}]
+set_input_delay {*}$scan -max 4000 $ring_inputs
+set_input_delay {*}$scan -min 10 $ring_inputs
+set_input_delay {*}$scan -max 4000 $top_inputs
+set_input_delay {*}$scan -min 25 $top_inputs
+set_output_delay {*}$scan -max 4000 $link_outputs
+set_output_delay {*}$scan -min -30 $link_outputs

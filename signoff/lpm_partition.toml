@@ -54,12 +54,23 @@ output_ns = [0.0, 0.800]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# Ring and top links, one core cycle registered at both ends
+# Ring hops, one core cycle registered at both ends, with the hold budget of a pair:
+# outputs at least 30 ps after the mean, inputs from 10 ps after it
 [[timing.port]]
-name = ["ring_*", "bid_*", "inj_*", "exit_*", "ret_*", "tbl_*", "epoch_empty*", "core_rst_n", "half_rst_n", "div_phase"]
+name = ["ring_*"]
 modes = ["func"]
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+input_ns = [0.010, 0.600]
+output_ns = [-0.030, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Top links, one core cycle registered at both ends: outputs as on the ring, inputs from
+# 25 ps after the mean, since the top repairs the rest of these links in the spine
+[[timing.port]]
+name = ["bid_*", "inj_*", "exit_*", "ret_*", "tbl_*", "epoch_empty*", "core_rst_n", "half_rst_n", "div_phase"]
+modes = ["func"]
+input_ns = [0.025, 0.600]
+output_ns = [-0.030, 0.600]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -69,6 +80,23 @@ name = ["*"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Ring hops and top links in scan shift mode, with the functional hold budget
+[[timing.port]]
+name = ["ring_*"]
+modes = ["shift"]
+input_ns = [0.010, 4.0]
+output_ns = [-0.030, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["bid_*", "inj_*", "exit_*", "ret_*", "tbl_*", "epoch_empty*", "core_rst_n", "half_rst_n", "div_phase"]
+modes = ["shift"]
+input_ns = [0.025, 4.0]
+output_ns = [-0.030, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
