@@ -119,7 +119,7 @@ if {$slew_limit eq ""} {
 # clock gates and dividers left out. The registers behind the divided clocks' muxes are
 # given apart, because in shift mode they take the scan clock through the mux's scan input.
 set mux_registers {}
-foreach mux [get_cells -quiet -hierarchical -filter "ref_name =~ AO22*" *_mux?u_mux] {
+foreach mux [get_cells -quiet -hierarchical {*u_half_mux?u_mux *u_update_mux?u_mux}] {
   set frontier [get_pins -of_objects $mux -filter "direction == output"]
   while {[llength $frontier]} {
     set frontier [lassign $frontier driver]
@@ -141,6 +141,7 @@ foreach clock [all_clocks] {
   set others {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
+    if {[get_name [lindex [get_property $pin clocks] 0]] ne [get_name $clock]} continue
     if {[get_property $cell is_macro] || [get_full_name $cell] in $dividers || [get_property $cell ref_name] eq "lpm_partition"} continue
     if {1 in [lmap output [get_pins -quiet -of_objects $cell -filter "direction == output"] {sta::is_clock $output}]} continue
     set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
