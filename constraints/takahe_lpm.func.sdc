@@ -85,6 +85,15 @@ set_input_delay 0 -clock core_clk $resets
 set_max_delay 444 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
+# Links at the partition views
+# The ring hops and the top links are timed through the views' own arcs and get no delay
+# here. Their hold is budgeted as pairs in the partition's constraints: link outputs change
+# at least 30 ps after the partition's mean clock arrival, a ring input may change 10 ps after
+# it (30 ps less 20 ps of skew between partition clock pins, over a channel wire taken as
+# 0 ps), and a top link input 25 ps after it (the 40 ps of the top's own link cells less the
+# 15 ps to which this level balances its registers to the partitions'). What the top links
+# need beyond that is repaired here, in the spine.
+
 # Pipe ports at the partition views
 # A partition's timing view times its pipe ports against its core clock pin, since a view
 # holds no internal divided clock. Inside, these ports are registered on the partition's half

@@ -34,6 +34,10 @@ set_input_delay {*}$scan -min 0 $axi_inputs
 set_output_delay {*}$scan -max 4000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
 
+# Links at the partition views
+# The ring hops and the top links keep the functional mode's hold budget, which the
+# partition's constraints set in both modes.
+
 # Asynchronous resets
 # Each reset port goes straight to the first stage of its synchronizer, so it gets a bound of
 # half a core period from the pin and no hold check.
