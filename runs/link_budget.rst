@@ -287,7 +287,8 @@ The power goal of 17.84 mW counted on about 400 fewer hold cells; this layout ha
 What was not run
 ----------------
 
-The top's sign-off was not run, so its hold at SS and FF through the views is
+The top's constraints gained only comments after its layout, which was made
+from the same commands. The top's sign-off was not run, so its hold at SS and FF through the views is
 known only from its layout's own timing (``final.summary``: hold 32.8 ps at SS
 and 14.0 ps at FF in both modes) and from the three paths above. The partition's
 outline is release 1.3's. The output cells that clear without themselves, the
