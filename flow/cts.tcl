@@ -154,7 +154,6 @@ foreach iterm $memory_clock_pins {
   $iterm disconnect
 }
 $divider_clock disconnect
-set mux_scan [lindex [lmap iterm [$mux getITerms] {expr {[$iterm isInputSignal] && $iterm ne $mux_function && [$iterm getNet] eq $clock_net ? $iterm : [continue]}}] 0]
 puts "memory clock pins taken off the tree: [llength $memory_clock_pins]"
 
 # Build the tree
@@ -300,70 +299,13 @@ detailed_placement
 # Clock the divider from the pin
 $divider_clock connect $clock_net
 
-# Tap the scan side of the half clock mux
-# In shift mode the mux passes its scan input in place of the divider's output, and on the
-# root net its registers would arrive a divider's delay early and pull the shift mode's mean
-# clock arrival with them. The scan input takes the net of the core tree, outside the clock
-# gates, whose clock at the mux comes closest to the divider's at both corners, so that both
-# modes share one mean and the timing view stands for shift too.
-proc rise_arrival {pin scene} {
-  with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $pin]]
-  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no core clock arrival at $pin in scene $scene"
-  }
-  expr {($early + $late) / 2.0}
-}
-proc core_tree_net {net} {
-  global clock_net
-  for {set depth 0} {$depth < 40} {incr depth} {
-    if {$net eq $clock_net} {
-      return 1
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] || [string match clkbuf_memory_* [[$driver getInst] getName]]} {
-      return 0
-    }
-    set net [[lindex [lmap input [[$driver getInst] getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}] 0] getNet]
-  }
-  return 0
-}
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set mux_name [$mux getName]
-set scan_pin $mux_name/[[$mux_scan getMTerm] getName]
-set function_pin $mux_name/[[$mux_function getMTerm] getName]
-set function_arrival [dict create]
-foreach corner $corners {
-  dict set function_arrival $corner [rise_arrival $function_pin $corner]
-}
-set tree_nets {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
-  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  if {$output eq "" || [$output getNet] eq "NULL" || ![core_tree_net [$output getNet]]} continue
-  set gap [expr {abs([get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise] - [dict get $function_arrival [lindex $corners 0]])}]
-  lappend tree_nets [list [$output getNet] $gap]
-}
-set candidates [list [$mux_scan getNet]]
-foreach entry [lrange [lsort -real -index 1 $tree_nets] 0 7] {
-  lappend candidates [lindex $entry 0]
-}
-set best ""
-foreach net $candidates {
-  $mux_scan disconnect
-  $mux_scan connect $net
-  estimate_parasitics -placement
-  set gaps [lmap corner $corners {expr {[rise_arrival $scan_pin $corner] - [dict get $function_arrival $corner]}}]
-  set worst [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
-  puts [format "half clock: scan input on %s, %s ps from the divider's clock at %s" [$net getName] [join [lmap gap $gaps {format %.1f $gap}] " and "] [join $corners " and "]]
-  if {$best eq "" || $worst < $best_worst} {
-    set best $net
-    set best_worst $worst
-  }
-}
-$mux_scan disconnect
-$mux_scan connect $best
-puts [format "half clock: scan input of %s on %s, at most %.1f ps from the divider's clock" $mux_name [$best getName] $best_worst]
+# Keep the scan side of the half clock mux on the pin's net
+# In shift mode the mux passes the pin's clock, so its registers skip the divider and meet
+# the core registers' mean arrival (7 ps early at SS and 2 ps late at FF in release 1.3), as
+# the top's scan taps do. A tap on the core tree at the divider's own time took them 22 to 24 ps
+# past that mean, and the pipe inputs, which shift mode times from the mean, took 98 more
+# hold cells. The mean itself moves by under 1 ps either way, since the half registers are
+# 260 of the 7,501.
 set_dont_touch [get_cells [lmap inst $generator {$inst getName}]]
 
 # Clock the link input registers early
