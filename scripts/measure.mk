@@ -92,16 +92,16 @@ $(addsuffix /inserted_cells,$(LEVELS)): %/inserted_cells: $(BUILD)/%/$(MEASURE_S
 # read in place while the report goes to this build.
 HOLD_BUILD ?= $(BUILD)
 
-# The goal comes from release 1.4's class reading (Hold cells of the partition by class,
-# section Release 1.4). With the hold ECO repairing only missed ends and the chains ordered by
-# clock arrival, the partition holds 419 cells. Once both modes share one mean clock arrival,
-# the link inputs keep only their functional need, which lies within 9 ps beyond the 6 ps
-# margin for 299 of the 300 link input cells (ring_in_data and inj_data), so a link input
-# budget of 9 ps or more removes them: 419 - 299 = 120. Another 40 cover the spread between
-# layouts, because the classes outside the link inputs held 119 cells here and 152 on release
-# 1.3's routed layout with the same ECO: 160. With a budget under 9 ps the cells whose need
-# exceeds it stay, and the goal rises by their count.
-HOLD_CELL_GOAL ?= 160
+# The goal comes from the class readings of release 1.4 (Hold cells of the partition by
+# class, section Release 1.4). On release 1.3's routed partition, the hold ECO without its
+# padding of ends that meet the margin left 457 cells, and the chains ordered by clock
+# arrival one fewer: 456. The link budget trial on release 1.3's outline cut the top link
+# inputs' cells from 226 to 66 at a budget of 25 ps, about 100 at the unpadded count, and
+# the outputs at -30 ps add the few whose slack without a cell lies under the 6 ps margin
+# (the class minimum was 4.6 ps), about 5: 361. Another 40 cover the spread between
+# layouts, since the classes outside the link inputs held 119 and 152 cells on two layouts
+# with the same ECO: 401, rounded to 400.
+HOLD_CELL_GOAL ?= 400
 hold_report = $(BUILD)/measure/lpm_partition$(if $(filter-out final,$(MEASURE_STAGE)),_$(MEASURE_STAGE))_hold_classes
 lpm_partition/hold_classes: $(HOLD_BUILD)/lpm_partition/$(MEASURE_STAGE).odb $(HOLD_BUILD)/lpm_partition/cts.odb scripts/hold_classes.tcl
 	@mkdir -p $(BUILD)/measure
