@@ -5,7 +5,13 @@ source flow/settings/$::env(DESIGN).tcl
 source flow/settings/$::env(DESIGN).backend.tcl
 source flow/stage_report.tcl
 set build $::env(BUILD_DIR)
-read_db $build/route.odb
+
+# Choose the steps of this session
+# A level may repair hold in a session of its own, at the corners that it names.
+set eco_steps [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : "setup hold"}]
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+read_db $build/$eco_input.odb
 
 # Read the constraints and wire values
 set ::clock_tree_built 1
@@ -17,7 +23,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_stage eco_before $build
+report_stage ${eco_output}_before $build
 
 # Keep every placed cell where it is
 # Only the new buffers are placed, and only the nets whose pins changed are routed again.
@@ -70,121 +76,131 @@ proc note_changes {before prefix} {
   return $count
 }
 
-# Widen long resistive wires
-# Sign-off's extraction reads a long straight wire nearly as one resistance ahead of all its
-# capacitance, so its load's slew comes close to 2.2 times the net's resistance times its
-# capacitance, where this session's extraction reads a distributed wire. Each net from one
-# cell to one other whose 2.2 RC on its extracted wires is over eco_wire_slew is routed again
-# at eco_wire_scale times the width and spacing. Such wires run beside the result banks, where
-# no row is left for a buffer halfway along. A net of many loads is left to the slew repair
-# below.
-write_spef $build/eco_wires.spef
-set file [open $build/eco_wires.spef]
-set names [dict create]
-set long_nets {}
-set section ""
-while {[gets $file line] >= 0} {
-  if {[string match "\*NAME_MAP" $line]} {
-    set section map
-  } elseif {[regexp {^\*D_NET (\S+) (\S+)} $line -> index capacitance]} {
-    set section net
-    set net_name [expr {[dict exists $names $index] ? [dict get $names $index] : [string range $index 1 end]}]
-    set resistance 0.0
-  } elseif {$section eq "map" && [regexp {^(\*\d+) (\S+)$} $line -> index name]} {
-    dict set names $index $name
-  } elseif {[string match "\*RES" $line]} {
-    set section res
-  } elseif {$section eq "res" && [regexp {^\d+ \S+ \S+ (\S+)$} $line -> ohms]} {
-    set resistance [expr {$resistance + $ohms}]
-  } elseif {[string match "\*END" $line]} {
-    if {$section eq "res" && 2.2 * $resistance * $capacitance > $eco_wire_slew} {
-      lappend long_nets $net_name
+# Repair wires, slew and setup
+set slew_buffers 0
+if {"setup" in $eco_steps} {
+  # Widen long resistive wires
+  # Sign-off's extraction reads a long straight wire nearly as one resistance ahead of all its
+  # capacitance, so its load's slew comes close to 2.2 times the net's resistance times its
+  # capacitance, where this session's extraction reads a distributed wire. Each net from one
+  # cell to one other whose 2.2 RC on its extracted wires is over eco_wire_slew is routed again
+  # at eco_wire_scale times the width and spacing. Such wires run beside the result banks, where
+  # no row is left for a buffer halfway along. A net of many loads is left to the slew repair
+  # below.
+  write_spef $build/eco_wires.spef
+  set file [open $build/eco_wires.spef]
+  set names [dict create]
+  set long_nets {}
+  set section ""
+  while {[gets $file line] >= 0} {
+    if {[string match "\*NAME_MAP" $line]} {
+      set section map
+    } elseif {[regexp {^\*D_NET (\S+) (\S+)} $line -> index capacitance]} {
+      set section net
+      set net_name [expr {[dict exists $names $index] ? [dict get $names $index] : [string range $index 1 end]}]
+      set resistance 0.0
+    } elseif {$section eq "map" && [regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+      dict set names $index $name
+    } elseif {[string match "\*RES" $line]} {
+      set section res
+    } elseif {$section eq "res" && [regexp {^\d+ \S+ \S+ (\S+)$} $line -> ohms]} {
+      set resistance [expr {$resistance + $ohms}]
+    } elseif {[string match "\*END" $line]} {
+      if {$section eq "res" && 2.2 * $resistance * $capacitance > $eco_wire_slew} {
+        lappend long_nets $net_name
+      }
+      set section ""
     }
-    set section ""
+  }
+  close $file
+  if {![dict size $names]} {
+    error "eco: no name map in $build/eco_wires.spef"
+  }
+  create_ndr -name eco_long_wire -width "$min_routing_layer:$max_routing_layer *$eco_wire_scale" -spacing "$min_routing_layer:$max_routing_layer *$eco_wire_scale"
+  set widened {}
+  foreach name $long_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[$net getFirstOutput] eq "NULL" || [llength $loads] != 1 || [llength [$net getBTerms]] || [[$loads getMTerm] getName] eq "CLK"} continue
+    assign_ndr -ndr eco_long_wire -net [$net getName]
+    lappend touched $net
+    lappend widened [$net getName]
+  }
+  puts "eco: [llength $long_nets] nets over $eco_wire_slew ps of 2.2 RC, [llength $widened] of them from one cell to one other widened: [lrange $widened 0 9]"
+
+  set before [master_names]
+  repair_design -slew_margin $eco_slew_margin
+  set slew_buffers [note_changes $before eco_slew_repair]
+  set before [master_names]
+
+  # Swap thresholds on late paths
+  # A path that the global routes priced within reach can miss setup on the extracted wires,
+  # and the repair's own threshold swaps stop at its price of leakage. Each cell on a path
+  # under the margin takes its SLVT twin, which has the same footprint and pins, so no cell
+  # moves and no wire changes.
+  if {[info exists eco_setup_margin]} {
+    set swapped 0
+    for {set round 0} {$round < 10} {incr round} {
+      set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_setup_margin]
+      if {![llength $paths]} break
+      set round_swaps 0
+      foreach path $paths {
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin is_port]} continue
+          set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+          set name [[$inst getMaster] getName]
+          if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base]} continue
+          set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+          if {$twin eq "NULL" || [$inst isDoNotTouch]} continue
+          $inst swapMaster $twin
+          incr round_swaps
+        }
+      }
+      incr swapped $round_swaps
+      puts [format "eco: setup round %d, %d paths under %.1f ps, worst %.1f ps, %d cells to SLVT" $round [llength $paths] $eco_setup_margin [get_property [lindex $paths 0] slack] $round_swaps]
+      if {!$round_swaps} break
+    }
+    puts "eco: $swapped cells swapped to SLVT for setup"
+    set before [master_names]
   }
 }
-close $file
-if {![dict size $names]} {
-  error "eco: no name map in $build/eco_wires.spef"
-}
-create_ndr -name eco_long_wire -width "$min_routing_layer:$max_routing_layer *$eco_wire_scale" -spacing "$min_routing_layer:$max_routing_layer *$eco_wire_scale"
-set widened {}
-foreach name $long_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
-  }
-  if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[$net getFirstOutput] eq "NULL" || [llength $loads] != 1 || [llength [$net getBTerms]] || [[$loads getMTerm] getName] eq "CLK"} continue
-  assign_ndr -ndr eco_long_wire -net [$net getName]
-  lappend touched $net
-  lappend widened [$net getName]
-}
-puts "eco: [llength $long_nets] nets over $eco_wire_slew ps of 2.2 RC, [llength $widened] of them from one cell to one other widened: [lrange $widened 0 9]"
 
-set before [master_names]
-repair_design -slew_margin $eco_slew_margin
-set slew_buffers [note_changes $before eco_slew_repair]
-set before [master_names]
+# Repair hold
+set hold_buffers 0
+if {"hold" in $eco_steps} {
+  set before [master_names]
+  unset_dont_use $eco_hold_cells
+  repair_timing -hold -hold_margin $eco_hold_margin {*}[expr {$eco_hold_missed_only ? "-hold_missed_only" : ""}]
+  set_dont_use $eco_hold_cells
+  set hold_buffers [note_changes $before eco_hold_repair]
 
-# Swap thresholds on late paths
-# A path that the global routes priced within reach can miss setup on the extracted wires,
-# and the repair's own threshold swaps stop at its price of leakage. Each cell on a path
-# under the margin takes its SLVT twin, which has the same footprint and pins, so no cell
-# moves and no wire changes.
-if {[info exists eco_setup_margin]} {
-  set swapped 0
-  for {set round 0} {$round < 10} {incr round} {
-    set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_setup_margin]
-    if {![llength $paths]} break
-    set round_swaps 0
-    foreach path $paths {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin is_port]} continue
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        set name [[$inst getMaster] getName]
-        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base]} continue
-        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-        if {$twin eq "NULL" || [$inst isDoNotTouch]} continue
-        $inst swapMaster $twin
-        incr round_swaps
+  # Insert the listed buffers
+  # The level's settings may name load pins that get one delay buffer each, with a reason.
+  foreach {pin_name cell} $eco_hold_loads {
+    set pin [get_pins $pin_name]
+    if {[llength $pin] != 1} {
+      error "eco: load pin $pin_name not found"
+    }
+    set load_inst [$block findInst [file dirname $pin_name]]
+    set old_net [[$load_inst findITerm [file tail $pin_name]] getNet]
+    set inst [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold]
+    set db_inst [$block findInst [get_full_name $inst]]
+    lappend added $db_inst
+    lappend touched $old_net
+    foreach iterm [$db_inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $old_net} {
+        lappend touched [$iterm getNet]
       }
     }
-    incr swapped $round_swaps
-    puts [format "eco: setup round %d, %d paths under %.1f ps, worst %.1f ps, %d cells to SLVT" $round [llength $paths] $eco_setup_margin [get_property [lindex $paths 0] slack] $round_swaps]
-    if {!$round_swaps} break
+    puts "eco: [get_full_name $inst] ($cell) before $pin_name"
   }
-  puts "eco: $swapped cells swapped to SLVT for setup"
-  set before [master_names]
 }
-unset_dont_use $eco_hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin {*}[expr {$eco_hold_missed_only ? "-hold_missed_only" : ""}]
-set_dont_use $eco_hold_cells
-set hold_buffers [note_changes $before eco_hold_repair]
 puts "eco: $slew_buffers slew and $hold_buffers hold buffers on the extracted wires, $resized cells resized"
-
-# Insert the listed buffers
-# The level's settings may name load pins that get one delay buffer each, with a reason.
-foreach {pin_name cell} $eco_hold_loads {
-  set pin [get_pins $pin_name]
-  if {[llength $pin] != 1} {
-    error "eco: load pin $pin_name not found"
-  }
-  set load_inst [$block findInst [file dirname $pin_name]]
-  set old_net [[$load_inst findITerm [file tail $pin_name]] getNet]
-  set inst [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold]
-  set db_inst [$block findInst [get_full_name $inst]]
-  lappend added $db_inst
-  lappend touched $old_net
-  foreach iterm [$db_inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $old_net} {
-      lappend touched [$iterm getNet]
-    }
-  }
-  puts "eco: [get_full_name $inst] ($cell) before $pin_name"
-}
 detailed_placement
 check_placement -verbose
 foreach inst $locked {
@@ -207,11 +223,11 @@ if {$violations > 0 || $antenna_violations > 0} {
 }
 
 # Save the checkpoint
-write_db $build/eco.odb
+write_db $build/$eco_output.odb
 
 # Report timing on the extracted wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_stage eco $build
-set file [open $build/eco.summary a]
+report_stage $eco_output $build
+set file [open $build/$eco_output.summary a]
 puts $file "eco buffers [llength $added] violations $violations antenna $antenna_violations"
 close $file
