@@ -141,7 +141,8 @@ if {"setup" in $eco_steps} {
   # A path that the global routes priced within reach can miss setup on the extracted wires,
   # and the repair's own threshold swaps stop at its price of leakage. Each cell on a path
   # under the margin takes its SLVT twin, which has the same footprint and pins, so no cell
-  # moves and no wire changes.
+  # moves and no wire changes. Clock gates keep theirs, since a faster gate would move the
+  # clock of every register behind it, against the skew and the chains' order.
   if {[info exists eco_setup_margin]} {
     set swapped 0
     for {set round 0} {$round < 10} {incr round} {
@@ -154,7 +155,7 @@ if {"setup" in $eco_steps} {
           if {[get_property $pin is_port]} continue
           set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
           set name [[$inst getMaster] getName]
-          if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base]} continue
+          if {[string match ICG* $name] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base]} continue
           set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
           if {$twin eq "NULL" || [$inst isDoNotTouch]} continue
           $inst swapMaster $twin
