@@ -357,6 +357,107 @@ the requirements and the specification.
        load them again after it.
      - Specification, section Modes and scan
 
+Review of the area recovery
+===========================
+
+Release 1.4 sets the partition's outline again and budgets the link hold as
+pairs, on release 1.3's RTL and bench. Rows A1 to A9 are the findings of the
+review of that plan. Where a row's premise did not hold when it was measured,
+the row says so and names the measurement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - All 519 link input hold cells of release 1.3 have their worst scene in
+       scan shift, and the shift mode's mean clock arrival was taken to be
+       early, because the half registers skip the divider in that mode.
+     - serious
+     - Measured, the two modes' means agree within 0.3 ps at SS and FF, since
+       the half registers are 260 of 7,501, and in shift they already meet the
+       core registers' mean (7 ps early at SS, 2 ps late at FF), as the top's
+       scan taps do. A tap at the divider's own time cost 98 pipe input cells
+       in shift and was dropped. The shift-worst cells came from the hold
+       ECO: it padded ends that met its margin, and with both corners in one
+       session it read the ports' reference to the mean arrival mixed. The
+       ECO now repairs only ends that miss, at the fast corner alone.
+     - Run record Hold cells of the partition by class, section Release 1.4;
+       run record Link hold budget; the clock report's mean arrivals by mode
+   * - A2
+     - Link outputs at a minimum output delay of 0 promise only 8 ps after
+       the mean, and a rebuilt top may clock its drivers 15 ps earlier, so an
+       input budget read off release 1.3's layout can fail a ring hop in a
+       channel with no rows.
+     - serious
+     - Links are budgeted as pairs from the specification's skew budgets and
+       the kit's cells: outputs at -30 ps, ring inputs at 10 ps, top link
+       inputs at 25 ps, in both modes, with the arithmetic in the constraints
+       and the sign-off's port entries.
+     - Specification, section Link hold budget; flat timing in both modes at
+       SS and FF; the top's hold cells by link group, none in a channel
+   * - A3
+     - The top applies its 5% early derate again to the views' clock to
+       output arcs, which were taken to carry the partition's derate already.
+     - serious
+     - Measured, the views' delays carry no derate of their own, and the
+       top's hold through the views matches flat timing within 1 ps in every
+       link group at SS and FF. A trial with the partitions at a derate of 1.0
+       read 9 ps more slack than flat timing on each view arc and was taken
+       back. No change.
+     - Run record Link hold budget, section The top through the views
+   * - A4
+     - A die area goal down to 52.5% relaxes the requirements' 53%.
+     - minor
+     - The goal is 53% to 56% (17,350 to 18,360 um\ :sup:`2`), the outline
+       is rounded down, and the floorplan check judges the built partition
+       against the same band. Once the ECO stopped padding, the built area
+       fell below 53% of the first outline, so the outline was set again from
+       the built area.
+     - Locked die area goal; floorplan check; run record Partition outline
+   * - A5
+     - Power goals at release 1.3's figures with no margin.
+     - minor
+     - Goals from the expected savings, with their rounding stated in the
+       sign-off configurations (17.84 and 187.7 mW).
+     - Sign-off goals
+   * - A6
+     - A rebuild of release 1.3 fails more than the outline goals: the top's
+       levels check fails too, since the partition no longer passes.
+     - minor
+     - The README says so.
+     - README
+   * - A7
+     - The turning ring hops are set by the spine and two channels, and the
+       hops in a row cross the same 12 um channel, so no ring hop shortens.
+     - minor
+     - The specification claims no shorter ring hop; the top links and the
+       clock trunk shorten with the die.
+     - Specification, section Die
+   * - A8
+     - A goal of 630 hold cells needs 402 to go, and 97 of the 147 scan
+       cells already clear hold without theirs.
+     - minor
+     - The class reading found the ECO's padding of ends that met its margin
+       behind the clear cells, and the goal of 400 is set from the reading
+       with its arithmetic.
+     - Run record Hold cells of the partition by class
+   * - A9
+     - The smaller core fits its global routes only with the 10% reserve of
+       release 1.3.
+     - minor
+     - The outline was judged at placement and global route before any
+       detailed routing. One slot array edge stayed one track over its global
+       route capacity at a 10% reserve, and at 8% and 7% once the chains
+       were ordered by clock arrival; a placement density of 0.60 clears it,
+       and the reserve is 8%.
+     - Run record Partition outline, section Global routes
+
 Mutants left by the sign-off
 ============================
 

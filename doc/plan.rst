@@ -1067,11 +1067,23 @@ buffers.
 
 The outline is set again from synthesis of the full partition. At three
 lanes the partition synthesizes to 40,023 cells and 8,908 um\ :sup:`2` with
-its macros. The outline is now 110.21 x 174.96 um, which stands on its short
+its macros. The outline up to release 1.3 is 110.21 x 174.96 um, which stands on its short
 edge at 1:1.59. The core lies 1.08 um inside the outline, so it is 108.05 x
 172.80 um (18,672 um\ :sup:`2`). At 53% it holds 9,896 um\ :sup:`2`, of which
 3,160 are macros and about 6,740 standard cells and taps, about twice the cell
 area of the plan's estimate. The placed partition came to 53.1%.
+
+Release 1.3 removed the hold multiplexers, and the partition as built fell to
+9,413 um\ :sup:`2` (50.4%). Release 1.4 sets the outline again from the area as
+built. A core of 9,413 / 0.53 = 17,760 um\ :sup:`2` at 1.6:1, rounded down to
+whole sites (0.054 um) and rows (0.27 um), is 105.30 x 168.48 um, but once the
+hold repair stopped padding ends that meet their margin the partition built on
+it came to 9,341 um\ :sup:`2` (52.65%). The outline is therefore set from the
+trial layouts' built area of about 9,330 um\ :sup:`2` at 53.4%: a core of
+17,470 um\ :sup:`2` at 1.6:1, rounded down, is 1,935 sites by 619 rows, 104.49 x
+167.13 um (17,463 um\ :sup:`2`). The die is 106.65 x 169.29 um (18,055
+um\ :sup:`2`), inside the die area goal of 17,350 to 18,360 um\ :sup:`2`. The
+built partition must lie between 53% and 56%.
 
 Inside the partition the four node banks stand in two columns with their
 pins facing a central column of bank bid and evaluation logic. The root SRAM
@@ -1091,20 +1103,27 @@ edge are 12 um wide at most. The die follows from the partition outline:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 20 20
+   :widths: 14 30 18 19 19
 
    * - Direction
      - Sum
      - First outline
-     - Current outline
+     - Release 1.3
+     - Release 1.4
    * - Width
      - four partitions and five channels
      - 4 x 87 + 5 x 12 = 408 um
      - 4 x 110.21 + 5 x 12 = 500.86 um
+     - 4 x 106.65 + 5 x 12 = 486.60 um
    * - Height
      - two partitions, the spine and four channels
      - 2 x 139 + 177 + 4 x 12 = 503 um
      - 2 x 174.96 + 177 + 4 x 12 = 574.92 um
+     - 2 x 169.29 + 177 + 4 x 12 = 563.58 um
+
+The floorplan puts the partitions on the tracks' pitch and rounds each channel
+down, so release 1.4's die is 486.43 x 563.22 um (273,968 um\ :sup:`2`), inside
+the die area goal of 280,000 um\ :sup:`2`.
 
 The ring hop inside a row crosses one 12 um channel. The two turning hops
 cross the spine and two channels, about 200 um, which is within one core
@@ -1224,6 +1243,53 @@ period share that lies outside the partition, 864 - 264 = 600 ps.
    * - Every port in shift mode
      - scan
      - 40% of the scan period
+
+Link hold budget
+----------------
+
+The hold check of every ring hop and top link is split between its two levels
+as a pair of figures, each counted from its own level's mean clock arrival. The
+sending level guarantees that a link output changes no earlier than Y after its
+mean (a minimum output delay of -Y), and the receiving level takes its input as
+changing X after its own mean (a minimum input delay of X). Both modes use the
+same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Fastest link output at FF
+     - 40 ps
+     - A scan flop, an inverter and the port buffer in SLVT into 4 fF, 5%
+       early, from the flop's clock pin
+   * - Y, every link output
+     - 30 ps
+     - 40 ps less the 8 ps hold uncertainty, rounded down
+   * - Skew between two partitions' clock pins
+     - 20 ps
+     - The block's 100 ps less the partition's own 80 ps
+   * - Shortest channel wire
+     - 0 ps
+     - One 12 um channel, well under 1 ps at FF
+   * - The top's balance tolerance
+     - 15 ps
+     - The top balances its registers to the partitions' and stops within
+       this gap
+   * - X, ring inputs
+     - 10 ps
+     - 30 + 0 - 20
+   * - X, top link inputs, resets and ``div_phase``
+     - 25 ps
+     - 40 ps of the top's own link cells less the 15 ps tolerance
+
+A ring hop crosses a channel that has no rows, so the top cannot repair it,
+and its pair must close alone: X = Y + wire - pin skew. A top link starts or
+ends at a register of the top in the spine. The top times these paths through
+the partition's timing views and repairs them in the spine, so their inputs
+take what the top's own cells give on the balanced tree, less the tolerance.
 
 Status of the figures
 =====================
