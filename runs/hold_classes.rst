@@ -99,15 +99,15 @@ to 147 cells as the chains were ordered on the tree. The hold ECO adds
 delay cells in steps of 13 to 17 ps at FF and leaves hold at +10.5 ps
 against its 6 ps margin.
 
-Release 1.4 (draft)
--------------------
+Release 1.4
+-----------
 
 This section reads release 1.3's two classes of cells that clear hold
 without their cell, the 41 at the link outputs and the scan shift cells
 inside the partition, and records the changes that follow. The figures come
 from trials on release 1.3's routed database and from one layout of the
 changes on the release 1.3 outline, built from commit ``92d9472`` with 4
-threads. The class tables now count a cell as clear at the level's own hold
+threads, and the last two subsections give the release layout. The class tables now count a cell as clear at the level's own hold
 ECO margin (6 ps here), so release 1.3's scan shift class reads 92 clear
 cells of 147 where the 5 ps threshold above read 97.
 
@@ -257,36 +257,100 @@ simulation passes on all four chains of the placed and of the final
 netlist. It runs without delays, so it shows the chains' order and length,
 not their hold.
 
+The hold repair at the fast corner alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link budget pairs (run record Link hold budget) ask every link output to
+change no earlier than 30 ps after the partition's mean clock arrival. On the
+release 1.4 outline, with the ECO above, that put 134 cells on link outputs,
+72 of which the class reading, one corner a session, found clear of the 6 ps
+margin without their cell (integration run i14 at ``4e1f133``). These are the
+ports' paths whose slack the two-corner session reads a median 5 to 9 ps off.
+The partition's hold repair now runs in a session of its own with the fast
+corner alone (``ECO_HOLD_CORNERS_lpm_partition`` in the back-end rules), after
+the session that widens wires, repairs slew and swaps thresholds for setup at
+both corners. On the same routed database:
+
+=========================================  ==============  ================
+Hold repair of the partition's ECO         Both corners    Fast corner alone
+=========================================  ==============  ================
+Cells inserted by the ECO                  375             336
+Cells at the link outputs                  134             50
+All hold cells                             418             379
+Worst hold at FF, the ECO's own reading    6.1 ps          6.1 ps
+=========================================  ==============  ================
+
+Release layout
+~~~~~~~~~~~~~~
+
+``make lpm_partition/hold_classes`` on the partition of release 1.4, built on
+its final outline with the link budget pairs (integration run i14a at
+``ffcd176``; the release run rebuilds the same layout)::
+
+   clocks           path       place    end     cells  loads   cts  route   eco   func  shift clear  near  deep      min   median
+   core>core        functional inside   D          14     13     2      0    12     14      0     0    14     0     -6.9     -1.6
+   core>core        functional inside   macro      38     34    15      0    23     38      0     0    35     3    -25.3    -16.3
+   core>core        scan       inside   SI         22     22     0      0    22     22      0     0    22     0    -17.7     -2.5
+   core>out:core    functional boundary port       50     50     0      0    50     50      0     0    50     0    -11.4     -6.9
+   in:core>core     functional boundary D         189    189     5      0   184      0    189    36   153     0     -4.4      3.3
+   in:core>core     scan       boundary SI          8      4     3      0     5      0      8     0     4     4    -32.3    -16.7
+   in:half>half     functional boundary D          58     56    18      0    40      0     58     0    58     0    -13.0     -4.7
+
+   cells classed 379 of 379, cells whose chain ends on loads of several classes 0
+   hold classes: 379 hold cells, within the goal of 400
+
+=======================================  ===========  ===========  ===========
+Class                                    Release 1.2  Release 1.3  Release 1.4
+=======================================  ===========  ===========  ===========
+Link outputs (core>out:core)             0            41           50
+Scan shift inside (core>core SI)         45           147          22
+Link inputs (in:core>core D)             656          519          189
+Pipe inputs (in:half>half D)             37           73           58
+Memories (core>core and half>core)       358          186          38
+Other                                    89           66           22
+All                                      1,185        1,032        379
+=======================================  ===========  ===========  ===========
+
+The 50 link output cells are the price of the 30 ps that the outputs now
+guarantee, and the link inputs fell from 519 to 189 with the budgets of
+10 ps (ring) and 25 ps (top links). The 36 link input cells counted as clear
+are read with both corners in one session by the class script; one corner a
+session they are not. The sign-off's worst hold is +1.0 ps, at a pipe input
+in shift mode at FF (``pipe_key_dst[29]``), which the ECO's own extraction
+reads about 5 ps better.
+
 The goal
 ~~~~~~~~
 
-The goal follows from the classes after the changes, less what the shared
-mean clock arrival and the paired link budgets are expected to remove. Once
-both modes share the functional mean, the link inputs keep only their
-functional need. In this reading 299 of the 300 link input cells (189 on
-``ring_in_data``, 110 on ``inj_data``) need at most 9 ps beyond the 6 ps
-margin in the functional mode, so a link input budget of 9 ps or more
-removes them:
+The goal was set from the readings before the release layout's count was
+read:
 
-- 419 cells after the changes, less 299 at the link inputs: 120.
-- 40 more for the spread between layouts: the classes outside the link
-  inputs held 119 cells here and 152 on release 1.3's routed database
-  with the same ECO.
+- On release 1.3's routed database the ECO without its padding left 457
+  cells, and the chain order one fewer: 456.
+- The link budget trial on release 1.3's outline cut the top link inputs'
+  cells from 226 to 66 at their budget of 25 ps, about 100 at the unpadded
+  count: 356.
+- The outputs at -30 ps add those whose slack without a cell lies under
+  the 6 ps margin, whose class minimum was 4.6 ps, about 5: 361.
+- 40 more for the spread between layouts, since the classes outside the
+  link inputs held 119 and 152 cells on two layouts with the same ECO: 401.
 
-The goal is 160 cells (``HOLD_CELL_GOAL``). A budget under 9 ps leaves the
-cells whose need exceeds it, and the goal then rises by their count.
+The goal is 400 cells (``HOLD_CELL_GOAL``), and release 1.4 has 379, against
+release 1.3's 1,032 and the aim of 630. The first goal drafted from these
+readings, 160, assumed that a shared mean arrival would leave the link inputs
+only their functional need; the clock report showed that the two modes'
+means already agree within 0.3 ps, and it was dropped before any layout with
+the budgets was read.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-The class reading and the ECO time both corners in one session. One corner
-a session at FF, the functional need of the link inputs reads about 6 ps
-larger (median without the cell -3.5 ps against +1.3 ps), and there a 9 ps
-budget removes only 123 of the 300 cells. Repairing and reading each corner
-in a session of its own would end that difference, but takes a second ECO
-session in the layout rules. The top was not rebuilt, the flat timing used
-release 1.3's top, and only three of the partition's sign-off checks were
-run. The new outline was not tried with these changes.
+The class script times both corners in one session, so its "clear" column
+reads the ports' paths a few ps off, as above; the cell counts do not depend
+on it. The scan shift simulation runs without delays, so it shows the chains'
+order and length, not their hold; hold on the shift paths is the sign-off's.
+The top keeps its padding ECO at both corners in one session, and its cells
+were not read by class this way.
 
 Inserted cells of the partition
 -------------------------------

@@ -33,8 +33,8 @@ channels across, two partitions, a 177 um spine and four channels down), against
 The picture ``runs/lpm_partition_placed.png`` is drawn from this run's placed DEF by ``make
 pictures`` (``flow/image.tcl``).
 
-Release 1.4 outline
--------------------
+Release 1.4, first outline
+--------------------------
 
 Release 1.3 removed the hold multiplexers, and the partition as built (cells, taps and
 memories) fell to 9,413 um\ :sup:`2`. At the outline above it filled 50.4% of the core,
@@ -227,5 +227,67 @@ partition registers at 567.5 ps against 554.6 ps before, inside the 600 ps of th
 requirements. The top was laid out to its finish stage with the routed partition's
 views, but its sign-off and the flat timing were not run.
 
+Release 1.4, outline from the built area
+----------------------------------------
+
+The first outline was derived from release 1.3's area as built, which held 1,032 hold
+cells. Release 1.4's hold ECO no longer pads ends that already meet its margin, and its
+hold repair runs at the fast corner alone (Hold cells of the partition by class, section
+Release 1.4), so the partition built on the first outline came to 379 to 425 hold cells
+and its area as built fell below 53%:
+
+.. code-block:: text
+
+   FAIL  utilization            52.65% of the core (cells, taps and macros), band 53% to 56%
+
+The outline was therefore set again from the trial layouts' area as built, about
+9,330 um\ :sup:`2` once the link budget's cells are counted:
+
+- A core of 9,330 / 0.534 = 17,470 um\ :sup:`2` at 1.6:1 is 104.5 x 167.2 um.
+- Rounded down to whole sites and rows it is 1,935 sites by 619 rows, 104.49 x
+  167.13 um (17,463 um\ :sup:`2`).
+- With the margin of 1.08 um the die is 106.65 x 169.29 um (18,055 um\ :sup:`2`),
+  inside the die area goal of 17,350 to 18,360 um\ :sup:`2`.
+
+The memories and pin regions follow from the core's edges as before.
+
+The chains, now ordered by clock arrival, take a little more wire, and on the first
+outline the global routes kept one M4 edge of the slot array (x 38.8 um, y 44 to 46 um)
+one track over its capacity at the 8% reserve, and again at 7% (trials i14 and i14a at
+commit ``5318957``, and the same edge at 10% on the first outline above). The reserve is
+not what limits it, so the cells were spread: at a placement density of 0.60 instead of
+0.62 the global routes fit on both outlines, at the cost of about 10 ps of setup on the
+global routes. On the smaller outline the stage's result paths then missed setup by 16 ps
+on the extracted wires, because the repair on the global routes was taken back for the
+hold that it cost. The hold ECO now first swaps the cells of every path within 10 ps of
+setup to their SLVT twins, which have the same footprint, so no cell moves and no wire
+changes (74 cells in the release layout).
+
+=============================  ====================  ====================  ====================
+Figure                         Release 1.3           First outline         Release 1.4
+=============================  ====================  ====================  ====================
+Outline (die)                  110.214 x 174.960 um  107.460 x 170.640 um  106.650 x 169.290 um
+Die area                       19,283 um2            18,337 um2            18,055 um2
+Core                           108.054 x 172.800 um  105.300 x 168.480 um  104.490 x 167.130 um
+Core area                      18,672 um2            17,741 um2            17,463 um2
+Placement density              0.62                  0.62                  0.60
+Reserve of the global routes   10%                   8%                    8%
+Global route overflow          0                     0                     0
+Tightest global route area     117%                  117%                  116%
+Utilization, built             50.41%                53.20%                53.65%
+Hold cells                     1,032                 1,239                 379
+Setup, clock tree, SS          +28.3 ps              +22.7 ps              +21.7 ps
+Setup, global routes, SS       +14.9 ps              +14.3 ps              +14.1 ps
+Setup, final, SS (sign-off)    +29.6 ps              +38.5 ps              +22.5 ps
+Hold, final, FF (sign-off)     +9.7 ps               +7.4 ps               +1.0 ps
+Wire length (sign-off)         400,102 um            399,690 um            395,050 um
+=============================  ====================  ====================  ====================
+
+Release 1.4's figures are from the integration run at commit ``ffcd176`` (build i14a),
+whose sign-off gave SIGNOFF PASS; the release run rebuilds the same layout. The first
+outline's are from the run at ``7294d36`` above, before the hold changes. The sign-off's
+worst hold, +1.0 ps, is a pipe input in shift mode at FF; the hold ECO keeps 6 ps on its own
+extraction, and the sign-off reads that path 5 ps lower.
+
 The pictures ``runs/lpm_partition_placed.png`` and ``runs/takahe_lpm_placed.png`` are drawn
-from the placed DEFs of the run at ``7294d36`` by ``make pictures`` (``flow/image.tcl``).
+from the placed DEFs of the release run by ``make pictures`` (``flow/image.tcl``).

@@ -9,7 +9,7 @@ MEASURE_CLOCKS := $(if $(filter place,$(MEASURE_STAGE)),ideal,propagated)
 MEASURE_MODES := func shift
 MEASURE_CORNERS := ss ff
 
-.PHONY: measure flat_timing clock_report vt_share port_hold inserted_cells $(addsuffix /inserted_cells,$(LEVELS)) lpm_partition/hold_classes takahe_lpm/placer_buffers
+.PHONY: measure flat_timing clock_report vt_share port_hold inserted_cells $(addsuffix /inserted_cells,$(LEVELS)) lpm_partition/hold_classes takahe_lpm/placer_buffers takahe_lpm/link_hold_cells
 
 # Every measurement
 # Each target fails on its own misses, so make -k gives the figures of all three.
@@ -123,3 +123,11 @@ takahe_lpm/placer_buffers: $(HOLD_BUILD)/takahe_lpm/place.odb $(HOLD_BUILD)/lpm_
 	  REPORT=$(BUILD)/measure/takahe_lpm_placer_buffers.rpt $(call layout,scripts/placer_buffers.tcl) \
 	  > $(BUILD)/measure/takahe_lpm_placer_buffers.log 2>&1 || (tail -20 $(BUILD)/measure/takahe_lpm_placer_buffers.log; false)
 	@tail -1 $(BUILD)/measure/takahe_lpm_placer_buffers.log
+
+# Hold cells of the top by link group
+takahe_lpm/link_hold_cells: $(HOLD_BUILD)/takahe_lpm/$(MEASURE_STAGE).odb scripts/link_hold_cells.tcl
+	@mkdir -p $(BUILD)/measure
+	@echo "hold cells of takahe_lpm by link group"
+	@DESIGN=takahe_lpm DATABASE=$< REPORT=$(BUILD)/measure/takahe_lpm_link_hold_cells.rpt $(call layout,scripts/link_hold_cells.tcl) \
+	  > $(BUILD)/measure/takahe_lpm_link_hold_cells.log 2>&1 || (tail -20 $(BUILD)/measure/takahe_lpm_link_hold_cells.log; false)
+	@cat $(BUILD)/measure/takahe_lpm_link_hold_cells.rpt
