@@ -269,17 +269,17 @@ which are set for the release 1.4 outline that this layout does not have:
            fail power_mw: 17.856 (at most 17.84)
    SIGNOFF FAIL lpm_partition (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
-================================  ===========  ===========
-Sign-off figure                   Release 1.3  This run
-================================  ===========  ===========
-Setup, func SS                    29.6 ps      24.6 ps
-Hold, func SS / shift SS          25.9 ps      24.2 / 25.3 ps
-Hold, FF in both modes            9.7 ps       10.0 ps
-Port register skew                35.2 ps      40.4 ps
-Mean, core (func) SS / FF         195.8 / 120.8  195.1 / 120.1 ps
-Mean, scan (shift) SS / FF        195.6 / 120.9  196.0 / 121.0 ps
-Power at the workload             17.85 mW     17.86 mW
-================================  ===========  ===========
+================================  ===============  ===============
+Sign-off figure                   Release 1.3      This run
+================================  ===============  ===============
+Setup, func SS                    29.6 ps          24.6 ps
+Hold, func SS / shift SS          25.9 ps          24.2 / 25.3 ps
+Hold, FF in both modes            9.7 ps           10.0 ps
+Port register skew                35.2 ps          40.4 ps
+Mean, core (func) SS / FF         195.8 / 120.8    195.1 / 120.1 ps
+Mean, scan (shift) SS / FF        195.6 / 120.9    196.0 / 121.0 ps
+Power at the workload             17.85 mW         17.86 mW
+================================  ===============  ===============
 
 The power goal of 17.84 mW counted on about 400 fewer hold cells; this layout has
 124 more.
@@ -299,3 +299,62 @@ but its partition's global routes overflowed on 4 edges, and the tree net was
 kept. The three partition trials and the early-register trial each ran once, and
 a run-to-run spread was not measured; the partition's layout repeated exactly
 when its clock tree stage ran again on the same inputs.
+
+Release 1.4
+-----------
+
+The release keeps the pairs above (outputs at -30 ps, ring inputs at 10 ps, top link
+inputs at 25 ps) and the early link input registers, and drops the scan tap of the half
+clock mux: the mux's scan input stays on the pin's net, as in release 1.3. The tap moved
+the mean that the budgets count from by under 1 ps, and it cost 98 pipe input cells in
+each partition in shift mode. On the pin's net the half registers meet the core
+registers' mean in shift (7 ps early at SS and 2 ps late at FF), as the top's scan taps
+do. The release layout also has the hold ECO without padding and with its hold repair at
+the fast corner alone (Hold cells of the partition by class, section Release 1.4).
+
+The partition's hold cells by link group, on the release layout (integration run i14a
+at ``ffcd176``, which the release run rebuilds):
+
+=====================================  ===========  ===========
+Class                                  Release 1.3  Release 1.4
+=====================================  ===========  ===========
+Link outputs                           41           50
+Link inputs                            519          189
+Pipe inputs                            73           58
+Other                                  399          82
+All                                    1,032        379
+=====================================  ===========  ===========
+
+The top's hold cells by the link group of the pins at each chain's ends (``make
+takahe_lpm/link_hold_cells``):
+
+==============================================  ===========  ===========
+Group                                           Release 1.3  Release 1.4
+==============================================  ===========  ===========
+Ring hops, partition to partition               0            0
+Top links, partition to top (``bid_``)          206          0
+Top links, partition to top (``exit_``)         13           0
+Top links, top to partition                     0            0
+Pipe inputs, top port to partition              784          622
+Scan inputs of the partitions                   6            6
+The top's own paths                             305          403
+The top's own ports                             147          66
+All                                             1,461        1,097
+==============================================  ===========  ===========
+
+No hold cell stands on a ring hop or a top link, so no need landed in a channel.
+
+Flat timing of the release layouts (``make measure``), in ps:
+
+==========  ============  ============  ============  ============
+Mode and    Setup,        Hold,         Setup,        Hold,
+corner      release 1.3   release 1.3   release 1.4   release 1.4
+==========  ============  ============  ============  ============
+func SS     20.7          26.2          10.9          15.5
+func FF     167.3         9.9           204.9         6.3
+shift SS    160.8         26.2          169.6         15.5
+shift FF    352.5         9.9           369.8         6.3
+==========  ============  ============  ============  ============
+
+The clock report passed at every level, mode and corner; the worst crossing skew is
+51.0 ps at SS, between the top's core and half registers.
