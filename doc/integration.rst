@@ -11,12 +11,51 @@ ports, words and registers are specified in the Takahe-LPM interface, and the
 floorplan, clocks, resets and budgets in the Takahe-LPM specification. These
 notes add what the chip needs beyond them.
 
-Measured figures come from the release runs of ``make signoff``. Release 1.3's,
-at commit ``0539bdd``, built the routed partition of run part-09 and the routed
-top of run top-15. The earlier releases' runs built part-06 and top-11 (release
+Measured figures come from the release runs of ``make signoff``. Release 1.4's,
+at commit ``RELEASE_COMMIT``, built the routed partition of run part-10 and the
+routed top of run top-16. Release 1.3's, at commit ``0539bdd``, built part-09
+and top-15. The earlier releases' runs built part-06 and top-11 (release
 1.0 at ``e9baed8``, rebuilt byte for byte by release 1.1 at ``cf7644b`` and by
 release 1.2 at ``32011f5``, which then changed the top by its ECO, run top-14).
 Each table names its run, in a column or in the sentence before it.
+
+Changes in release 1.4
+======================
+
+Release 1.4 keeps release 1.3's RTL, function and ports, and recovers area. The
+partition's outline is set again from its built area at 53% utilization, and
+the top's die shrinks with it. Both levels are laid out again, so every view
+changes: take the new views, netlists, parasitics and GDS together.
+
+- The block's outline is 486.432 x 563.220 um (273,968 um\ :sup:`2`), against
+  500.796 x 574.020 um (287,467 um\ :sup:`2`) in release 1.3. The lower-left
+  corner stays where the clock enters, and ``core_clk``, ``scan_clk``, the
+  resets and ``clk_phase`` keep their positions. Every other pin moves with its
+  edge, and the west and east ports with the spine (section Pins).
+- The ports and their order in the netlist are unchanged. Within each group's
+  stretch of the edge the pins stand in a new order, so take every pin position
+  from the new LEF.
+- The M9 supply pins keep their positions, width and pitch, all 23 pairs of
+  them. The M8 and M7 straps beneath keep their first positions and pitch, and
+  each net has one strap fewer on each layer (section Power).
+- The partition's outline is 106.650 x 169.290 um, against 110.214 x
+  174.960 um. Its pins keep their edges and layers and move with the edges. Its
+  clock pin stands at x 53.340 um on the south edge (55.116 um in release 1.3).
+  If you use the partition's own views, take its pin positions from its new LEF.
+- The partition's timing views budget the hold of the links between the levels
+  as pairs, each figure counted from the partition's own mean clock arrival
+  (specification, section Link hold budget). A link output changes no earlier
+  than 30 ps after the mean (a minimum output delay of -30 ps). The ring inputs
+  take 10 ps, and the top link inputs, the resets and ``div_phase`` 25 ps
+  (minimum input delays). A register of yours that drives or takes a partition
+  port in place of the top must meet these figures. The block's own ports keep
+  a minimum delay of 0.
+- Each partition holds 379 hold cells (1,032 in release 1.3) and the top 1,097
+  (1,461). None stands on a ring hop or a top link, so no channel holds one
+  (run record Link hold budget, section Release 1.4).
+- The table under Insertion delay and balancing now holds release 1.4's means,
+  read by the layout tool on top-16, so balance your neighbour registers
+  against it directly.
 
 Changes in release 1.3
 ======================
@@ -41,7 +80,7 @@ changes: take the new views, netlists, parasitics and GDS together.
   of 600 ps, and the skew across the block is 78.3 ps against 100 (flat timing
   of part-09 and top-15). The sign-off's mean clock arrivals at the top's
   registers moved as the table below gives. The table under Insertion delay and
-  balancing holds release 1.0's means, read by the layout tool; move your
+  balancing then held release 1.0's means, read by the layout tool; move your
   neighbour registers by the change in this table.
 - Each partition chain now runs through the partition's core flops, then its
   half-clock flops, with one lockup latch ``DLLx1_ASAP7_75t_R`` between the two,
@@ -125,34 +164,34 @@ the lower-left corner of the block:
      - Size or position
      - Run
    * - Outline
-     - 500.796 x 574.020
-     - top-11
+     - 486.432 x 563.220
+     - top-16
    * - Site and row grid of the outline
-     - 9,274 sites of 0.054 by 2,126 rows of 0.27
-     - top-11
+     - 9,008 sites of 0.054 by 2,086 rows of 0.27
+     - top-16
    * - Core area
      - 1.080 inside the outline on every side
-     - top-11
+     - top-16
    * - Partition outline
-     - 110.214 x 174.960
-     - part-06
+     - 106.650 x 169.290
+     - part-10
    * - Upper row, partitions 0 to 3 from west to east, R0
-     - y 387.072 to 562.032, left edges at x 12.000, 134.208, 256.416
-       and 378.624
-     - top-11
+     - y 381.936 to 551.226, left edges at x 12.000, 130.608, 249.216
+       and 367.824
+     - top-16
    * - Lower row, partitions 7 to 4 from west to east, R180
-     - y 11.976 to 186.936, left edges at x 11.970, 134.178, 256.386
-       and 378.594
-     - top-11
+     - y 11.982 to 181.272, left edges at x 11.982, 130.590, 249.198
+       and 367.806
+     - top-16
    * - Spine, between the rows' channels
-     - y 198.936 to 375.072
-     - top-11
+     - y 193.272 to 369.936
+     - top-16
    * - Result banks 0 to 3, mirrored (MY)
-     - x 12.000 to 106.280, y 203.712 to 370.312
-     - top-11
+     - x 12.000 to 106.280, y 198.288 to 364.888
+     - top-16
    * - Result banks 4 to 7, R0
-     - x 394.516 to 488.796, y 203.712 to 370.312
-     - top-11
+     - x 380.152 to 474.432, y 198.288 to 364.888
+     - top-16
 
 Place the block in orientation R0, with its lower-left corner next to the PLL
 at the die corner, because the core clock pin and the clock trunk start there.
@@ -171,7 +210,7 @@ Pins
 Every signal pin is a rectangle of 0.024 x 0.084 um at the outline. Pins on the
 west and east edges are on M4, and pins on the north and south edges on M5.
 The edges follow the specification, section Die. Positions are pin centres in
-um, measured on the routed top of run top-11.
+um, measured on the routed top of run top-16.
 
 .. list-table::
    :header-rows: 1
@@ -200,22 +239,23 @@ um, measured on the routed top of run top-11.
    * - ``axi_*``
      - west
      - M4
-     - y 200.940 to 373.452
+     - y 195.276 to 368.364
    * - ``scan_in[35:0]``, ``scan_en``, ``scan_mode``
      - west
      - M4
-     - y 199.020 to 374.988
+     - y 193.356 to 369.900
    * - ``upd_*``
      - east
      - M4
-     - y 200.556 to 373.452
+     - y 282.252 to 368.268
    * - ``scan_out[35:0]``
      - east
      - M4
-     - y 199.020 to 374.988
+     - y 193.356 to 369.900
 
 Each pipe's ports stand beside its own partition. Its key ports (``pipeN_key_*``)
-and result ports (``pipeN_res_*``) take two separate stretches of the edge.
+and result ports (``pipeN_res_*``) take two separate stretches of the edge
+(top-16).
 
 .. list-table::
    :header-rows: 1
@@ -229,43 +269,43 @@ and result ports (``pipeN_res_*``) take two separate stretches of the edge.
    * - 0
      - north
      - M5
-     - x 56.172 to 60.876
-     - x 75.660 to 98.220
+     - x 35.244 to 57.612
+     - x 71.532 to 92.364
    * - 1
      - north
      - M5
-     - x 178.380 to 183.084
-     - x 197.868 to 220.428
+     - x 153.804 to 176.172
+     - x 190.092 to 210.924
    * - 2
      - north
      - M5
-     - x 300.588 to 305.292
-     - x 320.076 to 342.636
+     - x 272.460 to 294.828
+     - x 308.748 to 329.580
    * - 3
      - north
      - M5
-     - x 422.796 to 427.500
-     - x 442.284 to 464.844
+     - x 391.020 to 413.388
+     - x 427.308 to 448.140
    * - 4
      - south
      - M5
-     - x 439.884 to 444.588
-     - x 402.540 to 425.100
+     - x 428.844 to 451.212
+     - x 394.092 to 414.924
    * - 5
      - south
      - M5
-     - x 317.676 to 322.380
-     - x 280.332 to 302.892
+     - x 310.188 to 332.556
+     - x 275.436 to 296.268
    * - 6
      - south
      - M5
-     - x 195.468 to 200.172
-     - x 158.124 to 180.684
+     - x 191.628 to 213.996
+     - x 156.876 to 177.708
    * - 7
      - south
      - M5
-     - x 73.260 to 77.964
-     - x 35.916 to 58.476
+     - x 72.972 to 95.340
+     - x 38.220 to 59.052
 
 If you use the partition's own views, its pins follow the same rule: M4 on the
 west and east edges, M5 on the north and south edges, on the edges given in the
@@ -279,7 +319,7 @@ top's M9 straps, which run the full height of the outline. Join every one of
 them from the chip grid, with vias from the layer above or with M9 straps of
 your own at the same positions. The M8 and M7 straps beneath them are internal
 and are listed so that you can check your vias against them. Positions are strap
-edges in um, measured on the routed top of run top-11, and every strap repeats
+edges in um, measured on the routed top of run top-16, and every strap repeats
 at its pitch.
 
 .. list-table::
@@ -304,14 +344,14 @@ at its pitch.
      - horizontal
      - 1.600
      - 21.6
-     - 27
+     - 26
      - y 4.280 to 5.880
      - y 6.880 to 8.480
    * - M7
      - vertical
      - 0.544
      - 10.8
-     - 46
+     - 45
      - x 2.808 to 3.352
      - x 3.672 to 4.216
 
@@ -405,38 +445,38 @@ leaves against these means comes out of that interface's budget.
      - Mean at FF (ps)
    * - ``pipeN_*``, ``axi_*``
      - ``half_clk``
-     - 547.3
-     - 373.0
+     - 548.1
+     - 374.8
    * - ``upd_*``
      - ``update_clk``
-     - 537.3
-     - 366.3
+     - 503.0
+     - 340.7
    * - ``clk_phase``, scan ports in the functional mode
      - ``core_clk``
-     - 502.6
-     - 349.3
+     - 513.8
+     - 348.8
    * - Every port in shift mode, from the ``scan_clk`` pin
      - ``scan_clk``
-     - 523.1
-     - 359.2
+     - 533.8
+     - 358.7
 
-These means were read on the routed top of run top-11 with its extracted wires
-and the partition's views, over the top's own registers, as the top's
-constraints count them. Over every core register of the block, the partitions'
-included, the mean is 478.7 ps at SS and 343.4 ps at FF (top-11 with part-06,
-flat). The latest arrivals and the skew, against their limits, are given in
-the specification, section Status of the figures, and both insertion budgets
-in section Insertion delay and skew.
+These means were read by the layout tool on the routed top of run top-16 with
+its extracted wires and the partition's views, over the top's own registers, as
+the top's constraints count them. Over every core register of the block, the
+partitions' included, the mean is 503.5 ps at SS and 353.2 ps at FF (top-16
+with part-10, flat). The latest arrivals and the skew, against their limits,
+are given in the specification, section Status of the figures, and both
+insertion budgets in section Insertion delay and skew.
 
 Inside the block, the trunk brings ``core_clk`` to the eight partition clock
-pins at 321.4 to 324.9 ps at SS and 240.0 to 242.8 ps at FF (top-11). From its
-own pin a partition clocks its core registers at a mean of 163.1 ps at SS and
-105.8 ps at FF, and its half-clock registers at 206.8 and 131.3 ps (part-06).
+pins at 318.3 to 320.5 ps at SS and 236.6 to 238.4 ps at FF (top-16). From its
+own pin a partition clocks its core registers at a mean of 208.3 ps at SS and
+125.8 ps at FF, and its half-clock registers at 229.0 and 141.1 ps (part-10).
 
 The timing views also give a minimum and a maximum clock tree path at the clock
-pin. On the partition's view at SS (part-06) these are 0.18 ps and 200 to
-226 ps, against a mean register arrival of 163.1 ps, so balance against the
-means above and not against the views.
+pin. On the partition's view at SS (part-10) these are 0.93 to 0.94 ps and
+213 to 261 ps, against a mean register arrival of 208.3 ps, so balance against
+the means above and not against the views.
 
 Resets
 ======
@@ -464,7 +504,9 @@ The input and output delay of every top port, the clock uncertainty and the
 corners are given in the specification, section Top ports, and the partition's
 own budgets in section Partition ports. Each budget counts from the mean
 arrival of its clock, as described under Insertion delay and balancing above.
-Every minimum delay is 0.
+Every minimum delay at the block's ports is 0. Inside the block, the hold of
+the links between the partitions and the top is budgeted as pairs
+(specification, section Link hold budget).
 
 Sign-off drove and loaded the ports as follows. A weaker driver or a larger
 load on your side comes out of the budget.
@@ -506,30 +548,23 @@ specification, section Modes and scan. The layout stitched these chains:
    * - 0 to 31 with *n* mod 4 = 0, 1 or 2
      - 1,874
      - A lockup latch ``DLLx1_ASAP7_75t_R`` in the partition
-     - part-06
+     - part-10
    * - 0 to 31 with *n* mod 4 = 3
      - 1,873
      - A lockup latch ``DLLx1_ASAP7_75t_R`` in the partition
-     - part-06
-   * - 32
-     - 2,209
-     - A scan flop of the top, with no lockup latch
-     - top-11
-   * - 33 and 35
+     - part-10
+   * - 32 to 35
      - 2,210
      - A scan flop of the top, with no lockup latch
-     - top-11
-   * - 34
-     - 2,211
-     - A scan flop of the top, with no lockup latch
-     - top-14
+     - top-16
 
 Chains 32 to 35 run through the top's core flops first, then its half and update
 flops. Where one of them passes from one clock tree to the next, a lockup latch
-``DLLx1_ASAP7_75t_R`` on the launching flop's clock stands between the two flops,
-seven in all. These latches add no shift cycle. The scan shift simulation of the
-release 1.2 run shifted through all 4 partition chains and all 36 chains of the
-changed top at these lengths with no mismatch. The longest chain takes 2,211 scan
+on the launching flop's clock stands between the two flops, six in all (top-16).
+The layout sized them to ``DLLx1`` and ``DLLx2`` cells. These latches add no
+shift cycle. The scan shift simulation of the release 1.2 run shifted through
+all 4 partition chains and all 36 chains of the changed top with no mismatch,
+at that release's lengths. The longest chain of release 1.4 takes 2,210 scan
 clocks to load. The lockup latches are open while ``scan_clk`` is low, so
 chains 0 to 31 change their ``scan_out`` after the falling edge, half a scan
 period after chains 32 to 35, which change after the rising edge. If you join a
