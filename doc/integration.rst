@@ -53,9 +53,40 @@ changes: take the new views, netlists, parasitics and GDS together.
 - Each partition holds 379 hold cells (1,032 in release 1.3) and the top 1,097
   (1,461). None stands on a ring hop or a top link, so no channel holds one
   (run record Link hold budget, section Release 1.4).
-- The table under Insertion delay and balancing now holds release 1.4's means,
-  read by the layout tool on top-16, so balance your neighbour registers
-  against it directly.
+- The sign-off's mean clock arrivals at the top's registers moved as the table
+  below gives. The table under Insertion delay and balancing now holds release
+  1.4's means as the layout tool reads them on top-16, which is 10 to 17 ps
+  earlier than the sign-off reads them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Clock at the top's registers (sign-off, mean)
+     - SS, top-15 (ps)
+     - SS, top-16 (ps)
+     - FF, top-15 (ps)
+     - FF, top-16 (ps)
+   * - ``core_clk``
+     - 543.4
+     - 524.0
+     - 374.7
+     - 359.2
+   * - ``half_clk`` (``pipeN_*``, ``axi_*``)
+     - 570.8
+     - 561.5
+     - 388.3
+     - 388.3
+   * - ``update_clk`` (``upd_*``)
+     - 554.2
+     - 519.9
+     - 378.6
+     - 355.5
+   * - ``scan_clk``, shift mode
+     - 564.5
+     - 544.4
+     - 385.0
+     - 369.4
 
 Changes in release 1.3
 ======================
@@ -375,21 +406,20 @@ with ideal supplies at the level's own pins:
      - ``VSS``
      - Run
    * - ``lpm_partition``, pins on M6
-     - 0.546% (3.82 mV)
-     - 0.532% (3.73 mV)
-     - part-06
+     - 0.375% (2.62 mV)
+     - 0.366% (2.56 mV)
+     - part-10
    * - ``takahe_lpm``, pins on M9
-     - 0.874% (6.12 mV)
-     - 0.850% (5.95 mV)
-     - top-11
+     - 0.450% (3.15 mV)
+     - 0.395% (2.77 mV)
+     - top-16
 
-Added, the two levels' worst drops come to 1.42% on ``VDD`` and 1.38% on
-``VSS``.
-The drop of your own grid between the chip's supply and the M9 pins comes on
-top of these figures. Both runs took their current from the bench workload at
-the typical corner, which gives the block 388.6 mW in all (top-11), of which
-39.5 mW in each partition (part-06). They take the SRAM power given in the
-specification, so the power and the drops are estimates.
+Added, the two levels' worst drops come to 0.82% on ``VDD`` and 0.76% on
+``VSS``. The drop of your own grid between the chip's supply and the M9 pins
+comes on top of these figures. Both runs took their current from the bench
+workload at the typical corner, which gives the block 187.6 mW in all (top-16),
+of which 17.8 mW in each partition (part-10). They take the SRAM power given in
+the specification, so the power and the drops are estimates.
 
 Clocks
 ======
@@ -645,9 +675,10 @@ an SRAM is therefore an estimate, both the slack of such paths and the arcs of
 the timing views that pass through one. The power and IR drop figures above are
 estimates too, because they take the SRAM power from the specification.
 
-The block is about twice the size that the requirements estimate. It
-synthesizes to 361,919 cells against about 185,000, and top-11 with its eight
-copies of part-06 holds 426,503 placed cells. The cause is given in the run
+The block is about one and a half times the size that the requirements
+estimate. It synthesizes to 284,151 cells against about 185,000, and top-16
+with its eight copies of part-10 holds 341,863 placed cells (sign-off of both
+runs). The cause is given in the run
 record First synthesis at full size, and the README lists the size among the
 open items. The outline follows from this size (specification, section Die). Plan the chip's area from the outline above,
 not from the requirements' estimate.
