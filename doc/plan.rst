@@ -1351,6 +1351,14 @@ over 702 comparisons through reset, scan shift and the reset after it. The
 four-state simulation checked 2,528 core cycles after reset with no unknown
 control output.
 
+The routed levels of release 1.4 (runs part-10 and top-16, measured by
+``make measure`` in the release run) meet every insertion and skew budget at
+both corners: core clock insertion 530.7 ps flat at SS, divided clock insertion
+560.1 ps, skew 69.8 ps within a partition, 72.0 ps across the block and 51.0 ps
+at crossing registers. Flat timing passes in both modes at both corners, with
+setup +10.9 ps at SS and hold +6.3 ps at FF as the worst. The partition is
+built at 53.65% of its core and holds 379 hold cells.
+
 The routed levels of release 1.3 (runs part-09 and top-15, measured by
 ``make measure`` in the release run) meet every insertion and skew budget of
 this specification at both corners. Core clock insertion is 554.0 ps flat at
