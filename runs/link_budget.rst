@@ -358,3 +358,28 @@ shift FF    352.5         9.9           369.8         6.3
 
 The clock report passed at every level, mode and corner; the worst crossing skew is
 51.0 ps at SS, between the top's core and half registers.
+
+Setup and hold by link group (``make link_timing``: each group's worst path through its
+pins of all eight partitions, at the top through the partition views and flat, on the
+release layouts), functional mode, in ps:
+
+==============  ======  ======  ======  ======  ======  ======  ======  ======
+Group           Views   Flat    Views   Flat    Views   Flat    Views   Flat
+                setup   setup   hold    hold    setup   setup   hold    hold
+                SS      SS      SS      SS      FF      FF      FF      FF
+==============  ======  ======  ======  ======  ======  ======  ======  ======
+Ring inputs     104.9   106.6   127.1   127.2   456.9   456.4   57.3    57.4
+``inj_`` in     138.4   136.9   140.1   141.6   512.0   511.2   40.2    41.1
+``ret_`` in     127.8   126.4   219.3   220.9   490.8   490.0   90.0    90.9
+``tbl_`` in     116.8   115.4   177.7   179.3   395.9   395.1   99.6    100.5
+Resets, phase   421.3   419.9   125.5   127.1   633.4   632.7   43.7    44.7
+``bid_`` out    169.0   171.2   63.7    62.1    489.2   490.6   40.9    39.6
+``exit_`` out   153.9   156.4   67.0    65.0    483.1   484.4   43.9    42.8
+``tbl_`` out    129.2   131.3   88.2    87.0    426.5   427.5   51.6    50.9
+==============  ======  ======  ======  ======  ======  ======  ======  ======
+
+The views and flat timing agree within 2.5 ps in every group, and in shift mode the
+groups' hold is the same as in the functional mode. The ring hops hold by 57.3 ps at FF.
+The measurement fails a group with a negative slack; run once with the flat constraints
+and a hold uncertainty of 100 ps added, it failed seven of the eight groups and exited
+with status 1 (``link timing: flat func ff, 7 groups failed``).

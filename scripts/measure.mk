@@ -9,7 +9,7 @@ MEASURE_CLOCKS := $(if $(filter place,$(MEASURE_STAGE)),ideal,propagated)
 MEASURE_MODES := func shift
 MEASURE_CORNERS := ss ff
 
-.PHONY: measure flat_timing clock_report vt_share port_hold inserted_cells $(addsuffix /inserted_cells,$(LEVELS)) lpm_partition/hold_classes takahe_lpm/placer_buffers takahe_lpm/link_hold_cells
+.PHONY: measure flat_timing clock_report vt_share port_hold inserted_cells $(addsuffix /inserted_cells,$(LEVELS)) lpm_partition/hold_classes takahe_lpm/placer_buffers takahe_lpm/link_hold_cells link_timing
 
 # Every measurement
 # Each target fails on its own misses, so make -k gives the figures of all three.
@@ -131,3 +131,10 @@ takahe_lpm/link_hold_cells: $(HOLD_BUILD)/takahe_lpm/$(MEASURE_STAGE).odb script
 	@DESIGN=takahe_lpm DATABASE=$< REPORT=$(BUILD)/measure/takahe_lpm_link_hold_cells.rpt $(call layout,scripts/link_hold_cells.tcl) \
 	  > $(BUILD)/measure/takahe_lpm_link_hold_cells.log 2>&1 || (tail -20 $(BUILD)/measure/takahe_lpm_link_hold_cells.log; false)
 	@cat $(BUILD)/measure/takahe_lpm_link_hold_cells.rpt
+
+# Setup and hold of the links by group, at the top through the partition views and flat
+link_timing: $(PARTITION_NETLIST) $(PARTITION_SPEF) $(TOP_NETLIST) $(TOP_SPEF) $(MEASURE_VIEW_FILES)
+	@status=0; \
+	$(foreach level,takahe_lpm flat,$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS), \
+	  $(call measure_run,scripts/link_timing.tcl,link_timing.$(level).$(mode).$(corner),LEVEL=$(level) MODE=$(mode) CORNER=$(corner) SDC=$(call clock_sdc,$(level),$(mode)))))) \
+	exit $$status
