@@ -312,6 +312,18 @@ registers' mean in shift (7 ps early at SS and 2 ps late at FF), as the top's sc
 do. The release layout also has the hold ECO without padding and with its hold repair at
 the fast corner alone (Hold cells of the partition by class, section Release 1.4).
 
+The clock report's mean arrivals on the release partition (``make measure``), in ps:
+
+=====================================  =========  =========
+Figure                                 SS         FF
+=====================================  =========  =========
+Functional, core registers (7,240)     208.3      125.8
+Functional, half registers (260)       229.0      141.1
+Shift, every register (7,501)          208.2      126.1
+Shift, half registers                  204.8      134.6
+Shift mean less functional core mean   -0.1       +0.3
+=====================================  =========  =========
+
 The partition's hold cells by link group, on the release layout (integration run i14a
 at ``ffcd176``, which the release run rebuilds):
 
