@@ -24,3 +24,5 @@ top-13,32011f5,takahe_lpm,finish,40.7,0.0,11.9,0,0,189453,56239,66,"release 1.2 
 top-14,32011f5,takahe_lpm,change,28.5,0.0,12.9,0,0,189481,56586,66,"release 1.2 ECO on top-13: error capture cones of 38 registers, 576 cells added, 229 removed, none moved or resized, 1443 nets routed again; SIGNOFF PASS with 30 checks (frozen included), setup +37.8 ps and hold +9.4 ps; own checks passed",,
 part-09,0539bdd,lpm_partition,finish,20.7,0.0,9.9,0,0,9413,37371,50.4,"release 1.3 run in a fresh clone, one make signoff: 118 clock gates, chains ordered on the tree with a lockup latch into the half tree, hold ECO on the extracted wires; SIGNOFF PASS with 28 checks, setup +29.6 ps, hold +9.7 ps, power 17.85 mW; mutants 29 of 30 and 19 of 20",1032,6562
 top-15,0539bdd,takahe_lpm,finish,53.6,0.0,12.2,0,0,188790,47603,66,"release 1.3 run: 105 clock gates, trees behind the gates built first, placer buffer trees without a reason taken out; SIGNOFF PASS with 29 checks, setup +40.6 ps, hold +9.6 ps, power 187.78 mW; mutants 26 of 30 and 19 of 20",1461,14827
+part-10,a80d310,lpm_partition,finish,10.8,0.0,0.0,0,0,9369,36716,53.65,"release 1.4 run in a fresh clone, one make signoff: outline 106.65 x 169.29 um, link hold budget as pairs, hold ECO without padding with its hold repair at FF alone, chains ordered by clock arrival, SLVT swap of 74 cells on late paths; FF hold of the final stage report reads -0.0 ps with both corners in one session and 6.1 ps at FF alone; SIGNOFF PASS with 28 checks, setup +22.5 ps, hold +1.0 ps, power 17.80 mW; release bars SIGNOFF PASS with 29 checks",379,5956
+top-16,a80d310,takahe_lpm,finish,69.6,0.0,9.9,0,0,179001,48135,65.9,"release 1.4 run: die 486.43 x 563.22 um on the release 1.4 partition; SIGNOFF PASS with 29 checks, setup +71.2 ps, hold +3.0 ps, power 187.55 mW; mutants 26 of 30 and 19 of 20",1097,15410
