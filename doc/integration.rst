@@ -12,7 +12,7 @@ floorplan, clocks, resets and budgets in the Takahe-LPM specification. These
 notes add what the chip needs beyond them.
 
 Measured figures come from the release runs of ``make signoff``. Release 1.4's,
-at commit ``RELEASE_COMMIT``, built the routed partition of run part-10 and the
+at commit ``a80d310``, built the routed partition of run part-10 and the
 routed top of run top-16. Release 1.3's, at commit ``0539bdd``, built part-09
 and top-15. The earlier releases' runs built part-06 and top-11 (release
 1.0 at ``e9baed8``, rebuilt byte for byte by release 1.1 at ``cf7644b`` and by
