@@ -157,6 +157,176 @@ foreach clock [all_clocks] {
     [llength $behind] [mean_of $behind] [llength $others] [mean_of $others]]
 }
 
+# Check the partition clock pins
+# The link hold pairs allow 20 ps of skew among the eight copies' core clock pins, and 15 ps
+# between the copies' registers and the top's own, both counted from mean arrivals. Through
+# the views a copy's register mean is its pin arrival plus the partition's own mean
+# insertion, which the partition's session of the same mode and corner writes, because the
+# view holds only the latest register's insertion. Flat timing gives the registers
+# themselves, and the loads of the copy's clock net stand in for its pin. The balance figure
+# is the mean over the copies, since the top's registers sit on one tap for all eight and
+# the spread among the copies is the pin skew.
+set main_clock [expr {$mode eq "func" ? "core_clk" : "scan_clk"}]
+set copies [lsort [lmap cell [get_cells -quiet -filter "ref_name == lpm_partition" *] {get_full_name $cell}]]
+
+# Gather register arrivals by clock and place
+set register_arrivals {}
+foreach pin [all_registers -rise_clock [all_clocks] -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro] || [get_full_name $cell] in $dividers || [get_property $cell ref_name] eq "lpm_partition"} continue
+  if {1 in [lmap output [get_pins -quiet -of_objects $cell -filter "direction == output"] {sta::is_clock $output}]} continue
+  set pin_clocks [get_property $pin clocks]
+  if {[llength $pin_clocks] != 1} continue
+  set place [lindex [split [get_full_name $pin] /] 0]
+  if {$place ni $copies} {
+    set place own
+  }
+  dict lappend register_arrivals [list [get_name $pin_clocks] $place] \
+    [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+proc mid_arrival {pins} {
+  mean_of [lmap pin $pins {expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}}]
+}
+set own_key [list $main_clock own]
+set own_mean [expr {[dict exists $register_arrivals $own_key] ? [mean_of [dict get $register_arrivals $own_key]] : ""}]
+
+# Write the partition's own mean insertion
+if {$level eq "lpm_partition"} {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction == input"]
+  if {$own_mean ne "" && $loads ne ""} {
+    set insertion [expr {$own_mean - [mid_arrival $loads]}]
+    set file [open $report_dir/partition_insertion.rpt w]
+    puts $file [format "insertion %.2f" $insertion]
+    close $file
+    puts [format "INFO  partition_insertion    %s registers %.1f ps after the clock pin's loads on average" $main_clock $insertion]
+  } else {
+    item partition_insertion 0 "no $main_clock registers or clock pin loads to measure"
+  }
+}
+
+# Read the top's figures of the partition
+# The view's latest-register table at the pin's slew is given beside the mean, because the
+# top's tree balance aims at it.
+if {$level eq "takahe_lpm"} {
+  set partition_insertion ""
+  if {[info exists ::env(PARTITION_INSERTION)] && [file exists $::env(PARTITION_INSERTION)]} {
+    set file [open $::env(PARTITION_INSERTION)]
+    regexp {^insertion ([-0-9.]+)} [read $file] -> partition_insertion
+    close $file
+  }
+  set view_slews {}
+  set view_values {}
+  set file [open [string map [list _ss.lib _[string tolower $corner].lib] $::env(PARTITION_LIB)]]
+  set text [read $file]
+  close $file
+  set start [string first {pin("core_clk")} $text]
+  if {$start >= 0} {
+    set start [string first "timing_type : max_clock_tree_path" $text $start]
+  }
+  if {[regexp {time_unit : "1ps"} $text] && $start >= 0
+      && [regexp -start $start {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]
+      && [regexp [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]*)"\)}] $text -> slews]} {
+    set view_slews [split $slews ,]
+    set view_values [split $values ,]
+  }
+}
+
+# Time each copy's pin and registers
+if {$level ne "lpm_partition"} {
+  set pin_file [open $report_dir/partition_pins.rpt w]
+  puts $pin_file [format "%-10s %9s %9s %9s %9s %9s %12s" copy pin slew insertion registers offset "view latest"]
+  set pin_arrivals {}
+  set offsets {}
+  set missing {}
+  set unbalanced {}
+  foreach copy $copies {
+    if {$level eq "takahe_lpm"} {
+      set pins [get_pins -quiet $copy/core_clk]
+    } else {
+      set pins [get_pins -quiet -of_objects [get_nets -quiet $copy/core_clk] -filter "direction == input && is_hierarchical == 0"]
+    }
+    set pin_clocks [expr {$pins eq "" ? "" : [get_property [lindex $pins 0] clocks]}]
+    if {$pin_clocks eq "" || [get_name [lindex $pin_clocks 0]] ne $main_clock} {
+      lappend missing $copy
+      continue
+    }
+    set arrival [mid_arrival $pins]
+    set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+    set view_latest ""
+    lappend pin_arrivals $arrival
+    if {$own_mean eq ""} {
+      lappend unbalanced $copy
+      continue
+    }
+    if {$level eq "takahe_lpm"} {
+      if {$partition_insertion eq ""} {
+        lappend unbalanced $copy
+        continue
+      }
+      set insertion $partition_insertion
+      set registers [expr {$arrival + $insertion}]
+      if {[llength $view_slews] > 1 && [llength $view_slews] == [llength $view_values]} {
+        set index 0
+        while {$index < [llength $view_slews] - 2 && $slew > [lindex $view_slews [expr {$index + 1}]]} {
+          incr index
+        }
+        lassign [lrange $view_slews $index [expr {$index + 1}]] low high
+        lassign [lrange $view_values $index [expr {$index + 1}]] low_value high_value
+        set view_latest [format %.1f [expr {$arrival + $low_value + ($slew - $low) / ($high - $low) * ($high_value - $low_value)}]]
+      }
+    } else {
+      if {![dict exists $register_arrivals [list $main_clock $copy]]} {
+        lappend unbalanced $copy
+        continue
+      }
+      set registers [mean_of [dict get $register_arrivals [list $main_clock $copy]]]
+      set insertion [expr {$registers - $arrival}]
+    }
+    lappend offsets [expr {$registers - $own_mean}]
+    puts $pin_file [format "%-10s %9.1f %9.1f %9.1f %9.1f %9.1f %12s" $copy $arrival $slew $insertion $registers [lindex $offsets end] $view_latest]
+    puts [format "INFO  partition_pin          %s: pin %.1f ps, registers %.1f ps, %+.1f ps from the top's registers" $copy $arrival $registers [lindex $offsets end]]
+  }
+  if {$own_mean ne ""} {
+    puts $pin_file [format "top's own %s registers: %d at %.1f ps" $main_clock [llength [dict get $register_arrivals $own_key]] $own_mean]
+  }
+  close $pin_file
+
+  # Check the skew and the balance
+  set pin_limit [limit PIN_SKEW_LIMIT 20]
+  set balance_limit [limit BALANCE_LIMIT 15]
+  if {[llength $copies] == 8 && [llength $missing] == 0} {
+    set earliest [tcl::mathfunc::min {*}$pin_arrivals]
+    set latest [tcl::mathfunc::max {*}$pin_arrivals]
+    item partition_pin_skew [expr {$latest - $earliest <= $pin_limit}] \
+      [format "%.1f ps over 8 %s pins (%.1f to %.1f ps), at most %s ps" [expr {$latest - $earliest}] $main_clock $earliest $latest $pin_limit]
+  } else {
+    item partition_pin_skew 0 "[llength $copies] copies, pins not timed: [llength $missing] $missing"
+  }
+  if {[llength $offsets] == 8} {
+    set balance [mean_of $offsets]
+    item partition_balance [expr {abs($balance) <= $balance_limit}] \
+      [format "copies' registers %+.1f ps from the top's %.1f ps on average (%+.1f to %+.1f ps by copy), at most %s ps" \
+        $balance $own_mean [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $balance_limit]
+  } else {
+    item partition_balance 0 "[llength $copies] copies, registers not timed: [llength [concat $missing $unbalanced]] [concat $missing $unbalanced]"
+  }
+
+  # Report the copies' half clocks
+  # The partition has no half clock pin, since each copy divides its own core clock.
+  set half_means {}
+  foreach copy $copies {
+    set key [list ${copy}_half_clk $copy]
+    if {[dict exists $register_arrivals $key]} {
+      lappend half_means [mean_of [dict get $register_arrivals $key]]
+    }
+  }
+  if {[llength $half_means]} {
+    set low [tcl::mathfunc::min {*}$half_means]
+    set high [tcl::mathfunc::max {*}$half_means]
+    puts [format "INFO  partition_half         %d copies' half registers at %.1f to %.1f ps on average, spread %.1f ps" [llength $half_means] $low $high [expr {$high - $low}]]
+  }
+}
+
 # Leave shift mode here
 if {$mode ne "func"} {
   puts "clock report: $level $mode $corner, $failures failed"
@@ -340,16 +510,6 @@ if {$gates} {
     $gates [tcl::mathfunc::min {*}$gate_arrivals] [tcl::mathfunc::max {*}$gate_arrivals] $gated_count [dict size $latency]]
 }
 item gate_clocks [expr {[llength $unclocked] == 0}] "clock gates without a clock: [llength $unclocked] [lrange $unclocked 0 4]"
-
-# Report the partition clock pins
-if {$level eq "takahe_lpm"} {
-  set arrivals [lmap pin [get_pins -quiet */core_clk] {
-    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
-  }]
-  if {[llength $arrivals]} {
-    puts [format "INFO  partition_pins         %d clock pins, %.1f to %.1f ps from the top's clock pin" [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-  }
-}
 
 # Check the crossing skew
 # Every register that launches or captures a path between the core clock and a divided clock

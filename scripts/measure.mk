@@ -51,15 +51,18 @@ vt_share: $(PARTITION_NETLIST) $(TOP_NETLIST)
 
 # Clock insertion, skew and slew at each level and flat
 # Flat timing in shift mode needs no constraints of its own, because the top's shift mode has
-# no exception at the partition pins.
+# no exception at the partition pins. The top reads the partition's mean insertion from the
+# partition's session of the same mode and corner, which runs first.
 flat_sdc.func := constraints/flat_takahe_lpm.func.sdc
 flat_sdc.shift := constraints/takahe_lpm.shift.sdc
 clock_sdc = $(if $(filter flat,$(1)),$(flat_sdc.$(2)),constraints/$(1).$(2).sdc)
+partition_insertion = $(MEASURE)/clock_report.lpm_partition.$(1).$(2)/partition_insertion.rpt
 
 clock_report: $(PARTITION_NETLIST) $(PARTITION_SPEF) $(TOP_NETLIST) $(TOP_SPEF) $(MEASURE_VIEW_FILES)
 	@status=0; \
 	$(foreach level,lpm_partition takahe_lpm flat,$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS), \
-	  $(call measure_run,scripts/clock_report.tcl,clock_report.$(level).$(mode).$(corner),LEVEL=$(level) MODE=$(mode) CORNER=$(corner) SDC=$(call clock_sdc,$(level),$(mode)))))) \
+	  $(call measure_run,scripts/clock_report.tcl,clock_report.$(level).$(mode).$(corner),LEVEL=$(level) MODE=$(mode) CORNER=$(corner) SDC=$(call clock_sdc,$(level),$(mode)) \
+	    PARTITION_INSERTION=$(call partition_insertion,$(mode),$(corner)))))) \
 	exit $$status
 
 # Flat timing, one session for each mode and corner
