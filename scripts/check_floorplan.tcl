@@ -517,27 +517,45 @@ item scan_enable_tree [expr {$widest <= $scan_enable_fanout && $enable_loads > 0
   "$enable_loads loads behind $tree_buffers buffers in $depth levels, widest net drives $widest, at most $scan_enable_fanout"
 
 # Check the channels at the top
+# Every gap is kept in whole database units and compared with the limit in the same units,
+# so a channel drawn at exactly the limit reads as the limit. A partition's west and east
+# gaps run to the nearest partition beside it in its row, or to the die edge. Its vertical
+# gap is the one on its outer edge, since the other faces the spine.
+if {[info exists ::env(CHANNEL_LIMIT)]} {
+  set channel_limit $::env(CHANNEL_LIMIT)
+}
 if {[info exists channel_limit]} {
-  set blocks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [lsearch -all -inline -exact -not [lmap macro $macros {
+  set blocks [lsearch -all -inline -exact -not [lmap macro $macros {
     expr {[[$macro getMaster] getName] eq "lpm_partition" ? $macro : ""}
-  }] ""]]
-  set widest 0
+  }] ""]
+  set widest -1
+  set widest_place ""
   foreach first $blocks {
     set a [$first getBBox]
-    set gaps [list [expr {[$a xMin] - [$die xMin]}] [expr {[$die xMax] - [$a xMax]}] [expr {[$a yMin] - [$die yMin]}] [expr {[$die yMax] - [$a yMax]}]]
-    set nearest_x [expr {[$a xMin] - [$die xMin]}]
-    set nearest_y [expr {min([$a yMin] - [$die yMin], [$die yMax] - [$a yMax])}]
+    set west [expr {[$a xMin] - [$die xMin]}]
+    set east [expr {[$die xMax] - [$a xMax]}]
     foreach second $blocks {
       if {$second eq $first} continue
       set b [$second getBBox]
-      if {[$b xMin] >= [$a xMax] && [$b yMin] < [$a yMax] && [$b yMax] > [$a yMin]} {
-        set nearest_x [expr {min($nearest_x, [$b xMin] - [$a xMax])}]
+      if {[$b yMin] >= [$a yMax] || [$b yMax] <= [$a yMin]} continue
+      if {[$b xMax] <= [$a xMin]} {
+        set west [expr {min($west, [$a xMin] - [$b xMax])}]
+      } elseif {[$b xMin] >= [$a xMax]} {
+        set east [expr {min($east, [$b xMin] - [$a xMax])}]
       }
     }
-    set widest [expr {max($widest, min($nearest_x, [$die xMax] - [$a xMax]), $nearest_y)}]
+    set outer [expr {min([$a yMin] - [$die yMin], [$die yMax] - [$a yMax])}]
+    foreach gap [list $west $east $outer] side {west east outer} {
+      if {$gap > $widest} {
+        set widest $gap
+        set widest_place "[$first getName] $side"
+      }
+    }
   }
-  set widest_um [expr {$widest / double($units)}]
-  item channels [expr {$widest_um <= $channel_limit + 0.01}] [format "widest channel %.2f um, at most %.1f um" $widest_um $channel_limit]
+  set limit_units [expr {round($channel_limit * $units)}]
+  item channels [expr {[llength $blocks] > 0 && $widest <= $limit_units}] \
+    [format "widest channel %.3f um (%d database units, %s), at most %s um, %d partitions" \
+      [expr {$widest / double($units)}] $widest $widest_place $channel_limit [llength $blocks]]
 }
 
 # End with the verdict
