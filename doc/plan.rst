@@ -1270,14 +1270,14 @@ same figures.
      - 40 ps less the 8 ps hold uncertainty, rounded down
    * - Skew between two partitions' clock pins
      - 20 ps
-     - The block's 100 ps less the partition's own 80 ps
+     - The block's 100 ps less the partition's own 80 ps (2.2 ps measured)
    * - Shortest channel wire
      - 0 ps
      - One 12 um channel, well under 1 ps at FF
    * - The top's balance tolerance
      - 15 ps
-     - The top balances its registers to the partitions' and stops within
-       this gap
+     - Largest gap between the mean of the partitions' registers and the
+       top's registers (10.3 ps early to 2.8 ps late measured)
    * - X, ring inputs
      - 10 ps
      - 30 + 0 - 20
@@ -1290,6 +1290,17 @@ and its pair must close alone: X = Y + wire - pin skew. A top link starts or
 ends at a register of the top in the spine. The top times these paths through
 the partition's timing views and repairs them in the spine, so their inputs
 take what the top's own cells give on the balanced tree, less the tolerance.
+
+The clock report checks both figures at the top through the timing views and
+flat, in both modes at SS and FF. On the release 1.4 layouts (release run at
+``a80d310``) the eight clock pins lie within 2.2 ps at SS and 1.8 ps at FF. The
+partitions' registers are on average 10.3 ps earlier than the top's at SS and
+2.8 ps later at FF through the views, and 11.8 ps earlier and 5.0 ps later flat.
+In shift mode both figures lie within 1.5 ps of these. The balance counts the mean over
+the eight partitions, because the top's tree can move its registers against all
+of them at once only, and the pin skew bounds each partition's departure from
+that mean. The partition has no half clock pin, and the pairs assume nothing of
+the half clock, since every ring hop and top link is on the core clock.
 
 Status of the figures
 =====================

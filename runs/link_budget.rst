@@ -395,3 +395,138 @@ groups' hold is the same as in the functional mode. The ring hops hold by 57.3 p
 The measurement fails a group with a negative slack; run once with the flat constraints
 and a hold uncertainty of 100 ps added, it failed seven of the eight groups and exited
 with status 1 (``link timing: flat func ff, 7 groups failed``).
+
+Release 1.5: clock pin skew
+---------------------------
+
+Two figures of the pairs above had no measurement: the 20 ps of skew among the eight
+partitions' core clock pins, which sets X for the ring inputs (30 + 0 - 20), and the top's
+15 ps balance tolerance, which sets X for the top link inputs, resets and divider phase
+(40 - 15). The clock report (``scripts/clock_report.tcl``) now checks both at the top
+through the partition views and flat, in both modes at SS and FF, as two items:
+
+``partition_pin_skew``
+   The latest less the earliest mean clock arrival at the eight copies' ``core_clk`` pins,
+   at most 20 ps. Flat timing has no timing node at a hierarchical pin, so the loads of
+   each copy's clock net stand in for the pin there.
+
+``partition_balance``
+   The mean clock arrival of each copy's registers less the mean of the top's own
+   registers, averaged over the eight copies, at most 15 ps either way. Through the views
+   a copy's register mean is its pin arrival plus the partition's own mean insertion, which
+   the partition's session of the same mode and corner measures first (register mean less
+   the arrival at the clock pin's loads) and writes beside its report. Flat timing reads
+   the copies' registers themselves. A positive figure means the copies' registers are
+   later than the top's.
+
+The balance item checks the mean over the copies and not each copy. The top link budget
+(40 - 15) counts the tolerance alone and leaves the pin skew to the top, which times these
+links through the views and repairs them in the spine. The top's registers also hang from
+one tap for all eight copies, so the tree can move them against the copies' mean only, and
+each copy departs from that mean by no more than the pin skew. Each copy's figure is still
+given in ``partition_pins.rpt`` and in the log.
+
+The partition has no half clock pin. Each copy divides its own core clock pin, and its
+divider copies the top's phase reference, so the pairs assume nothing of the half clock:
+every ring hop and top link is on the core clock. Flat timing gives each copy's half
+register mean, and the eight lie within 2.2 ps at SS and 1.8 ps at FF, the same spread as
+their pins.
+
+Release 1.4 figures
+~~~~~~~~~~~~~~~~~~~
+
+``make clock_report`` ran on the release 1.4 build's extracted netlists, parasitics and
+views (release run at ``a80d310``), with ``PARTITION_NETLIST``, ``PARTITION_SPEF``,
+``TOP_NETLIST``, ``TOP_SPEF`` and ``MEASURE_VIEWS`` pointing at that build and the reports in
+this build. Every item passed at every level, mode and corner. In ps:
+
+==========  =========  =========  =========  =========  =============  ============
+Mode and    Pin skew,  Pin skew,  Balance,   Balance,   Balance by     Top's own
+corner      views      flat       views      flat       copy, views    register mean
+==========  =========  =========  =========  =========  =============  ============
+func SS     2.2        2.2        -10.3      -11.8      -11.6 to -9.4  513.8
+func FF     1.8        1.8        +2.8       +5.0       +1.6 to +3.4   348.8
+shift SS    2.2        2.2        -9.0       -10.5      -10.3 to -8.1  533.8
+shift FF    1.8        1.8        +3.6       +5.8       +2.4 to +4.2   358.7
+==========  =========  =========  =========  =========  =============  ============
+
+Each pin's mean arrival from the top's clock pin, through the views (flat timing reads the
+pins' loads about 3 ps later, in the same order):
+
+==========  =====  =====  =====  =====  =====  =====  =====  =====
+Mode and    part0  part1  part2  part3  part4  part5  part6  part7
+corner
+==========  =====  =====  =====  =====  =====  =====  =====  =====
+func SS     320.5  320.1  318.4  318.3  319.6  320.1  319.8  319.8
+func FF     238.4  238.1  236.7  236.6  237.9  238.3  238.2  238.2
+shift SS    341.9  341.5  339.8  339.7  341.1  341.5  341.2  341.2
+shift FF    248.7  248.4  247.0  246.9  248.2  248.6  248.5  248.5
+==========  =====  =====  =====  =====  =====  =====  =====  =====
+
+The partition's own mean insertion, from its clock pin's loads to its registers, is
+184.0 ps at SS and 113.8 ps at FF (183.8 and 114.1 ps in shift).
+
+.. code-block:: text
+
+   PASS  partition_pin_skew     2.2 ps over 8 core_clk pins (318.3 to 320.5 ps), at most 20 ps
+   PASS  partition_balance      copies' registers -10.3 ps from the top's 513.8 ps on average (-11.6 to -9.4 ps by copy), at most 15 ps
+   PASS  partition_balance      copies' registers +5.0 ps from the top's 348.8 ps on average (+3.9 to +5.7 ps by copy), at most 15 ps
+
+The first two lines are the top's functional session at SS, and the third is flat
+timing's at FF.
+
+What the figures mean for the pairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins lie within 2.2 ps of each other, against the 20 ps that the ring inputs' X gives
+up, so a ring hop keeps about 18 ps that the pair does not use: X = 30 + 0 - 2.2 would allow
+27 ps on this layout. The pair is left at 10 ps, since no constraint holds a rebuilt top's
+trunk to 2.2 ps and the ring inputs' X is only as safe as the skew of the next layout.
+
+The copies' registers are 10.3 ps earlier than the top's at SS and 2.8 ps later at FF
+(flat, 11.8 ps earlier and 5.0 ps later). At FF, where hold is tight, the top link
+inputs use 2.8 to 5.0 ps of the 15 ps that their X gives up. In the other direction the top
+captures a copy's output up to 11.8 ps after the copy's mean at SS, which the top's own
+timing through the views covers.
+
+The top's clock tree balances its registers to the view's latest-register insertion, not
+to the mean that the budgets count from. In this layout that figure is 33 ps past the mean
+at SS and 28 ps at FF (``view latest`` in ``partition_pins.rpt``). Read on the balance's own
+terms, the copies' latest registers are 22.6 ps after the top's mean at SS and 30.5 ps at
+FF, over the 15 ps at which the balance stops. The balance measured its gap on the global
+route estimate with late arrivals, and the extracted layout differs. On the means, which is
+what the pairs need, the top is within its tolerance, and so no change of tree or pair is
+proposed here. If the balance is to keep the copies' mean within 15 ps on a rebuilt top, it
+should aim at the partition's mean insertion, which differs from the view's latest register
+by the partition's own skew.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+Each new item was run once on a bad input (top, functional mode, SS, unless stated):
+
+=======================================  ==========================================  ======
+Input                                    Result                                      Status
+=======================================  ==========================================  ======
+``PIN_SKEW_LIMIT=1 BALANCE_LIMIT=1``     both items fail (2.2 ps, -10.3 ps)          1
+40 ps assigned on the wire into          ``partition_pin_skew`` fails at 37.1 ps;    1
+``u_part3/core_clk`` (scratch SDC)       balance passes at -5.7 ps on the mean,
+                                         with ``u_part3`` at +25.7 ps
+No partition insertion file              ``partition_balance`` fails, registers not  1
+                                         timed on 8 copies; pin skew passes
+Flat, FF, ``PIN_SKEW_LIMIT=1``,          both items fail (1.8 ps, +5.0 ps)           1
+``BALANCE_LIMIT=4``
+Partition session in shift mode with     ``partition_insertion`` fails, no           1
+the functional constraints               ``scan_clk`` registers
+=======================================  ==========================================  ======
+
+The injected wire shows the choice of the mean. One late copy fails the pin skew, and the
+balance, which the tree can only move for all copies at once, stays within its tolerance.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+The figures are release 1.4's layouts only. The items were not run on any other layout,
+and the sign-off was not run. Crosstalk is not counted in these arrivals. The top reads the
+partition's insertion from the partition session of the same ``make clock_report``, so a
+session that runs the top level alone reads whatever file an earlier run left there.
