@@ -5,7 +5,14 @@ read_db $::env(DATABASE)
 source $platform/setRC.tcl
 
 # Estimate or extract the wires
-if {$::env(PARASITICS) eq "estimate"} {
+# The coupled SPEF is a file of its own for the crosstalk reading, and the run ends with it.
+if {$::env(PARASITICS) eq "coupled"} {
+  source $::env(LAYOUT_HOOKS)
+  puts "level parasitics: extracting the wires of $::env(DESIGN) with their couplings"
+  extract_coupled_parasitics $platform/rcx_patterns.rules
+  write_spef $::env(SPEF)
+  exit 0
+} elseif {$::env(PARASITICS) eq "estimate"} {
   puts "level parasitics: estimating the wires of $::env(DESIGN)"
   estimate_parasitics -placement -spef_file $::env(SPEF)
 } else {

@@ -9,11 +9,11 @@ MEASURE_CLOCKS := $(if $(filter place,$(MEASURE_STAGE)),ideal,propagated)
 MEASURE_MODES := func shift
 MEASURE_CORNERS := ss ff
 
-.PHONY: measure flat_timing clock_report vt_share port_hold inserted_cells $(addsuffix /inserted_cells,$(LEVELS)) lpm_partition/hold_classes takahe_lpm/placer_buffers takahe_lpm/link_hold_cells link_timing
+.PHONY: measure flat_timing clock_report crosstalk vt_share port_hold inserted_cells $(addsuffix /inserted_cells,$(LEVELS)) lpm_partition/hold_classes takahe_lpm/placer_buffers takahe_lpm/link_hold_cells link_timing
 
 # Every measurement
 # Each target fails on its own misses, so make -k gives the figures of all three.
-measure: vt_share clock_report flat_timing
+measure: vt_share clock_report flat_timing crosstalk
 
 # Netlist and parasitics of each level
 # ASAP7 has one set of extraction rules, so one SPEF serves both corners.
@@ -36,6 +36,21 @@ $(MEASURE)/%.v $(MEASURE)/%.spef: $(BUILD)/%/$(MEASURE_STAGE).odb scripts/level_
 	@$(level_environment) PARTITION_LEF=$(MEASURE_VIEWS)/lpm_partition.lef PARTITION_LIB=$(MEASURE_VIEWS)/lpm_partition_ss.lib \
 	  DATABASE=$< PARASITICS=$(MEASURE_PARASITICS) NETLIST=$(MEASURE)/$*.v SPEF=$(MEASURE)/$*.spef \
 	  $(call layout,scripts/level_parasitics.tcl) > $(MEASURE)/$*.parasitics.log 2>&1 || (tail -20 $(MEASURE)/$*.parasitics.log; false)
+
+# Parasitics with their couplings by pairs of nets
+# They are written beside the grounded SPEF, which the other measurements keep. COUPLED_BUILD
+# names the build whose databases are extracted, so an earlier release's layouts can be read in
+# place while the files go to this build.
+COUPLED_BUILD ?= $(BUILD)
+PARTITION_COUPLED_SPEF ?= $(MEASURE)/lpm_partition.coupled.spef
+TOP_COUPLED_SPEF ?= $(MEASURE)/takahe_lpm.coupled.spef
+$(MEASURE)/takahe_lpm.coupled.spef: $(MEASURE_VIEWS)/lpm_partition.lef
+$(MEASURE)/%.coupled.spef: $(COUPLED_BUILD)/%/$(MEASURE_STAGE).odb scripts/level_parasitics.tcl
+	@mkdir -p $(MEASURE)
+	@echo "coupled parasitics of $* at $(MEASURE_STAGE)"
+	@$(level_environment) PARTITION_LEF=$(MEASURE_VIEWS)/lpm_partition.lef PARTITION_LIB=$(MEASURE_VIEWS)/lpm_partition_ss.lib \
+	  DATABASE=$< PARASITICS=coupled SPEF=$@ \
+	  $(call layout,scripts/level_parasitics.tcl) > $(MEASURE)/$*.coupled.log 2>&1 || (tail -20 $(MEASURE)/$*.coupled.log; false)
 
 # One measuring session
 # $(1) script, $(2) run name, $(3) settings; a failed run fails the target after every run.
@@ -67,6 +82,16 @@ flat_timing: $(PARTITION_NETLIST) $(PARTITION_SPEF) $(TOP_NETLIST) $(TOP_SPEF)
 	@status=0; \
 	$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS), \
 	  $(call measure_run,scripts/flat_timing.tcl,flat_timing.$(mode).$(corner),MODE=$(mode) CORNER=$(corner) CLOCKS=$(MEASURE_CLOCKS) FLAT_SDC=$(flat_sdc.$(mode)) TOP_SDC=constraints/takahe_lpm.$(mode).sdc))) \
+	exit $$status
+
+# Setup at SS and hold at FF with crosstalk counted, at each level and flat
+# CROSSTALK_SDC puts one constraint file in place of every session's own, for a trial.
+CROSSTALK_LEVELS ?= lpm_partition takahe_lpm flat
+crosstalk: $(PARTITION_NETLIST) $(TOP_NETLIST) $(PARTITION_COUPLED_SPEF) $(TOP_COUPLED_SPEF) $(MEASURE_VIEW_FILES)
+	@status=0; \
+	$(foreach level,$(CROSSTALK_LEVELS),$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS), \
+	  $(call measure_run,scripts/crosstalk.tcl,crosstalk.$(level).$(mode).$(corner),LEVEL=$(level) MODE=$(mode) CORNER=$(corner) SDC=$(or $(CROSSTALK_SDC),$(call clock_sdc,$(level),$(mode))) \
+	    PARTITION_COUPLED_SPEF=$(PARTITION_COUPLED_SPEF) TOP_COUPLED_SPEF=$(TOP_COUPLED_SPEF))))) \
 	exit $$status
 
 # Hold at the top's inputs by interface, for each mode and corner
