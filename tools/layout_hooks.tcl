@@ -16,3 +16,15 @@ proc set_repair_area_per_period {value} {
   set_opt_config -area_per_period $value
   puts "layout hooks: repair area per period $value"
 }
+
+# Add hold margin on the paths from some inputs
+# laypnr adds the margin to the early checks of the paths that start at the ports, in the
+# current mode (set_path_margin), and timing repair reads it as part of the slack.
+proc add_hold_margin {ports margin} {
+  set inputs [get_ports $ports -filter "direction == input"]
+  if {![llength $inputs]} {
+    error "layout hooks: no input matches $ports"
+  }
+  set_path_margin -hold -from $inputs $margin
+  puts "layout hooks: hold margin $margin ps on [llength $inputs] inputs ($ports)"
+}
