@@ -31,14 +31,15 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.inputs
 
 # Hold ECO on the routed database
 # Hold is repaired again on the extracted wires, and finish starts from here.
-$(BUILD)/%/eco.inputs: $(BUILD)/%/route.odb flow/eco.tcl flow/backend.mk $(BACKEND_COMMON) FORCE
+$(BUILD)/%/eco.inputs: $(BUILD)/%/route.odb flow/eco.tcl flow/backend.mk tools/layout_hooks.tcl $(BACKEND_COMMON) FORCE
 	$(stamp)
 #
-# The partition repairs hold in a second session with the fast corner alone. With both corners
-# in one session, its ports' budgets, which count from the registers' mean clock arrival, read
+# Each level repairs hold in a second session with the fast corner alone. With both corners
+# in one session, the ports' budgets, which count from the registers' mean clock arrival, read
 # that arrival with the two corners mixed, and the repair put delay on link outputs that
 # sign-off, one corner at a time, finds in no need.
 ECO_HOLD_CORNERS_lpm_partition := ff
+ECO_HOLD_CORNERS_takahe_lpm := ff
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.inputs
 	@echo "hold ECO of $*"
 	@$(level_environment) $(if $(ECO_HOLD_CORNERS_$*),ECO_STEPS=setup ECO_OUTPUT=eco_setup) $(call layout,flow/eco.tcl) > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; false)

@@ -4,6 +4,7 @@ source flow/corners.tcl
 source flow/settings/$::env(DESIGN).tcl
 source flow/settings/$::env(DESIGN).backend.tcl
 source flow/stage_report.tcl
+source $::env(LAYOUT_HOOKS)
 set build $::env(BUILD_DIR)
 
 # Choose the steps of this session
@@ -175,6 +176,15 @@ if {"setup" in $eco_steps} {
 set hold_buffers 0
 if {"hold" in $eco_steps} {
   set before [master_names]
+
+  # Add each input class's own margin in both modes
+  foreach {ports margin} $eco_hold_port_margins {
+    foreach mode {func shift} {
+      set_mode $mode
+      add_hold_margin $ports $margin
+    }
+  }
+  set_mode func
   unset_dont_use $eco_hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin {*}[expr {$eco_hold_missed_only ? "-hold_missed_only" : ""}]
   set_dont_use $eco_hold_cells

@@ -69,6 +69,13 @@ set eco_slew_margin 5
 set eco_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set eco_hold_loads {}
 
+# Hold margin of the pipe inputs
+# The ECO reads the pipe inputs 6.4 to 7.5 ps better at FF in shift mode than sign-off does,
+# against a median of 1.2 ps at the ends between registers, which the 6 ps margin covers.
+# These inputs take 7.5 - 1.2 = 6.3 ps more, rounded up to 6.5 ps (run record Hold
+# correlation).
+set eco_hold_port_margins {{pipe_key_valid pipe_key_dst* pipe_key_tag*} 6.5}
+
 # Setup on the extracted wires
 # Cells on paths within 10 ps of setup take their SLVT twins in the ECO. On the smaller
 # outline the stage's result paths came 16 ps short on the extracted wires, after the

@@ -92,9 +92,17 @@ set eco_slew_margin 5
 set eco_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set eco_hold_loads {}
 
-# Pad ends that meet the hold margin too
-# The top's hold cells have not been read by class without this padding.
-set eco_hold_missed_only 0
+# Hold margin of the inputs
+# The ECO reads the ends behind the top's inputs better at FF in shift mode than sign-off
+# does: 9.0 to 12.9 ps at the partitions' pipe and scan inputs and 6.0 to 7.7 ps at the
+# top's own registers, against at most 2.0 ps between registers, which the 5 ps margin
+# covers. The inputs take the difference, rounded up (run record Hold correlation).
+set eco_hold_port_margins {{pipe*_key_valid pipe*_key_dst* pipe*_key_tag* scan_in*} 11 {axi_* upd_*} 6}
+
+# Pad no end that meets the hold margin
+# On release 1.4's routed top, timed at the fast corner alone, 10 ends between the top's own
+# registers came under the 5 ps margin, where the padding ECO had put 403 cells on such paths.
+set eco_hold_missed_only 1
 
 # Finish
 # The spine and channels leave wide gaps in the rows, which single-site fillers alone would
