@@ -90,3 +90,12 @@ foreach key [lsort [dict keys $counts]] { puts $out [format "%-40s %6d" $key [di
 puts $out "total $total"
 close $out
 puts "top link hold: $total cells"
+
+# Compare the count with its goal
+if {[info exists ::env(HOLD_CELL_GOAL)]} {
+  if {$total > $::env(HOLD_CELL_GOAL)} {
+    puts "top link hold: FAIL $total hold cells, over the goal of $::env(HOLD_CELL_GOAL)"
+    exit 1
+  }
+  puts "top link hold: $total hold cells, within the goal of $::env(HOLD_CELL_GOAL)"
+}

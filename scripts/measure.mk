@@ -125,12 +125,21 @@ takahe_lpm/placer_buffers: $(HOLD_BUILD)/takahe_lpm/place.odb $(HOLD_BUILD)/lpm_
 	@tail -1 $(BUILD)/measure/takahe_lpm_placer_buffers.log
 
 # Hold cells of the top by link group
+# The goal comes from release 1.4's routed top timed at the fast corner alone, with the
+# ECO's margins of 5 ps and 16 ps at the pipe inputs (run record Hold correlation). Each of
+# the 392 pipe inputs misses by 19 to 42 ps in shift mode, which one delay cell covers up to
+# about 40 ps, so the 55 below -24 ps take two: 447 cells. About 200 ends behind the top's
+# other inputs miss their 11 ps by under 20 ps, and 14 others miss 5 ps, one cell each: 661.
+# Another 10% covers the spread between layouts: 727, rounded to 730.
+TOP_HOLD_CELL_GOAL ?= 730
 takahe_lpm/link_hold_cells: $(HOLD_BUILD)/takahe_lpm/$(MEASURE_STAGE).odb scripts/link_hold_cells.tcl
 	@mkdir -p $(BUILD)/measure
 	@echo "hold cells of takahe_lpm by link group"
-	@DESIGN=takahe_lpm DATABASE=$< REPORT=$(BUILD)/measure/takahe_lpm_link_hold_cells.rpt $(call layout,scripts/link_hold_cells.tcl) \
-	  > $(BUILD)/measure/takahe_lpm_link_hold_cells.log 2>&1 || (tail -20 $(BUILD)/measure/takahe_lpm_link_hold_cells.log; false)
+	@DESIGN=takahe_lpm DATABASE=$< REPORT=$(BUILD)/measure/takahe_lpm_link_hold_cells.rpt HOLD_CELL_GOAL=$(TOP_HOLD_CELL_GOAL) \
+	  $(call layout,scripts/link_hold_cells.tcl) > $(BUILD)/measure/takahe_lpm_link_hold_cells.log 2>&1 \
+	  || (cat $(BUILD)/measure/takahe_lpm_link_hold_cells.rpt; tail -3 $(BUILD)/measure/takahe_lpm_link_hold_cells.log; false)
 	@cat $(BUILD)/measure/takahe_lpm_link_hold_cells.rpt
+	@tail -1 $(BUILD)/measure/takahe_lpm_link_hold_cells.log
 
 # Setup and hold of the links by group, at the top through the partition views and flat
 link_timing: $(PARTITION_NETLIST) $(PARTITION_SPEF) $(TOP_NETLIST) $(TOP_SPEF) $(MEASURE_VIEW_FILES)
