@@ -352,6 +352,133 @@ order and length, not their hold; hold on the shift paths is the sign-off's.
 The top keeps its padding ECO at both corners in one session, and its cells
 were not read by class this way.
 
+Release 1.5
+-----------
+
+Release 1.5 gives the top's hold ECO what the partition got in release 1.4, a hold
+repair in a session of its own at the fast corner and no padding of ends that meet the
+margin, and gives the inputs of both levels their own hold margins from the offset
+between the ECO's reading and sign-off's (run record Hold correlation of the ECO with
+sign-off). Both levels were built again from the partition's clock tree stage on, in one
+``make takahe_lpm/finish`` with 4 threads. The partition's clock tree, routing and setup
+session came out as in release 1.4, so the partition's changes are the ECO's alone, while
+the top was laid out again from its floorplan on the new partition views.
+
+The top's pipe inputs before the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make takahe_lpm/link_hold_cells`` on release 1.4's top, read in place from that
+release's build, put 622 of its 1,097 hold cells on the pipe inputs. They stand on all
+392 of the partitions' pipe input pins (``pipe_key_valid``, ``pipe_key_dst[31:0]`` and
+``pipe_key_tag[15:0]`` of each of the eight partitions), 1.6 cells a pin, and every one
+of them came from the hold ECO. Release 1.4's routed top, timed at FF alone, gives these
+pins their need:
+
+==========================================  ================  ================
+Pipe input pins at FF alone                 Before the ECO    Release 1.4,
+                                            (routed)          final
+==========================================  ================  ================
+Worst hold, shift mode                      -26.1 ps          +20.4 ps
+Median hold, shift mode                     -22.5 ps          +24.7 ps
+Best of the pin's worst, shift mode         -3.4 ps           +32.8 ps
+Worst hold, functional mode                 +2.3 ps           +48.9 ps
+Pins under the 5 ps margin                  392               0
+==========================================  ================  ================
+
+Every pin missed the margin, and hold itself, in shift mode, so repairing only missed
+ends would have put a cell on each of them too. What the padding added was depth: the
+ECO took the pins to 20 to 33 ps where it asked for 5 ps, at 1.6 cells a pin, while one
+of the kit's delay cells gives 12 to 41 ps at FF (HB1 to HB4 at small loads). The top's
+other cells were mostly padding: at FF alone only 10 ends between the top's own registers
+missed 5 ps before the ECO, where it had put 403 cells on such paths, and about 120 ends
+behind the top's other inputs.
+
+The goal
+~~~~~~~~
+
+The goal was set from this reading before the new top was built, with the margins that
+the correlation gave (16 ps behind the pipe and scan inputs, 11 ps behind the AXI and
+update inputs, 5 ps elsewhere):
+
+- The 392 pipe input pins miss 16 ps by 19 to 42 ps, which one delay cell covers up to
+  about 40 ps, so the 55 pins below -24 ps take two: 447 cells.
+- About 200 ends behind the top's other inputs miss 11 ps by under 20 ps, and 14 others
+  miss 5 ps (10 between registers and 4 at the partitions' scan inputs), one cell each:
+  661 cells.
+- 10% more covers the spread between layouts: 727, rounded to 730.
+
+The goal is ``TOP_HOLD_CELL_GOAL`` in the measurement rules, and ``make
+takahe_lpm/link_hold_cells`` now fails above it. On release 1.4's top it fails::
+
+   top link hold: FAIL 1097 hold cells, over the goal of 730
+
+The first draft of the goal, 600, was set with the ECO's 5 ps margin everywhere, before
+the correlation showed that sign-off reads the top's inputs up to 12.9 ps worse.
+
+The top after the change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make takahe_lpm/link_hold_cells`` on both layouts::
+
+   port>partition pipe before_route             13
+   port>partition pipe eco                     400
+   port>partition scan eco                       4
+   top>top inside before_route                   5
+   top>top inside eco                           56
+   top>top port before_route                    55
+   top>top port eco                             55
+   total 588
+   top link hold: 588 hold cells, within the goal of 730
+
+==============================================  ===========  ===========
+Group                                           Release 1.4  Release 1.5
+==============================================  ===========  ===========
+Ring hops, partition to partition               0            0
+Top links, partition to top                     0            0
+Top links, top to partition                     0            0
+Pipe inputs, top port to partition              622          413
+Scan inputs of the partitions                   6            4
+The top's own paths                             403          61
+The top's own ports                             66           110
+All                                             1,097        588
+Before routing                                  20           73
+In the hold ECO                                 1,077        515
+==============================================  ===========  ===========
+
+The ECO put 400 cells on the 392 pipe input pins and left them at 17 ps or more at FF
+alone. The top's own paths fell from 403 cells to 61, the padding that the repair of
+missed ends leaves out. The top's own ports rose from 66 to 110, because their ends now
+repair to 11 ps, and the repair before routing put 55 cells there against release 1.4's
+8 on a new placement. No cell stands on a ring hop or a top link.
+
+The partition
+~~~~~~~~~~~~~
+
+``make lpm_partition/hold_classes`` on the partition built with the pipe input margin::
+
+   clocks           path       place    end     cells  loads   cts  route   eco   func  shift clear  near  deep      min   median
+   core>core        functional inside   D          14     13     2      0    12     14      0     0    14     0     -6.9     -1.6
+   core>core        functional inside   macro      38     34    15      0    23     38      0     0    35     3    -25.3    -16.3
+   core>core        scan       inside   SI         22     22     0      0    22     22      0     0    22     0    -17.7     -2.5
+   core>out:core    functional boundary port       50     50     0      0    50     50      0     0    50     0    -11.4     -6.8
+   in:core>core     functional boundary D         189    189     5      0   184      0    189    36   153     0     -4.4      3.4
+   in:core>core     scan       boundary SI          8      4     3      0     5      0      8     0     4     4    -32.3    -16.7
+   in:half>half     functional boundary D          78     58    18      0    60      0     78     0    78     0    -13.7     -8.6
+
+   cells classed 399 of 399, cells whose chain ends on loads of several classes 0
+   hold classes: 399 hold cells, within the goal of 400
+
+The pipe inputs took 20 more cells (58 to 78), on 58 loads against 56, and every other
+class is unchanged. The partition stays within its goal of 400 by one cell, and its
+sign-off now reads the pipe inputs at +4.8 ps, where release 1.4 read +1.0 ps.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off was not run on the new top, so its hold at sign-off is a prediction
+from the offsets of release 1.4's top. The top's cells were counted by link group only.
+The class script reads the partition's clock structure and was not run at the top.
+
 Inserted cells of the partition
 -------------------------------
 
