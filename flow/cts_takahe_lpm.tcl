@@ -417,7 +417,7 @@ report_cts -out_file $build/cts.rpt
 # The lockup latches drive long scan wires from one domain's flops to the next. Buffered
 # here, ahead of timing repair, they take about 280 buffers, where setup repair alone took
 # 2,486 to mend the functional mode's checks at their scan inputs.
-repair_design
+repair_design -slew_margin $design_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -144,7 +144,12 @@ if {"setup" in $eco_steps} {
   # under the margin takes its SLVT twin, which has the same footprint and pins, so no cell
   # moves and no wire changes. Clock gates keep theirs, since a faster gate would move the
   # clock of every register behind it, against the skew and the chains' order.
+  # The swaps may read late paths with crosstalk counted, at the level's coupling factor, and
+  # timing goes back to plain delays after them.
   if {[info exists eco_setup_margin]} {
+    if {[info exists eco_coupling_factor]} {
+      set_coupling_timing $eco_coupling_factor
+    }
     set swapped 0
     for {set round 0} {$round < 10} {incr round} {
       set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_setup_margin]
@@ -168,6 +173,9 @@ if {"setup" in $eco_steps} {
       if {!$round_swaps} break
     }
     puts "eco: $swapped cells swapped to SLVT for setup"
+    if {[info exists eco_coupling_factor]} {
+      set_coupling_timing off
+    }
     set before [master_names]
   }
 }
@@ -211,7 +219,40 @@ if {"hold" in $eco_steps} {
     puts "eco: [get_full_name $inst] ($cell) before $pin_name"
   }
 }
-puts "eco: $slew_buffers slew and $hold_buffers hold buffers on the extracted wires, $resized cells resized"
+
+# Drive the outputs from buffers
+# A delay cell that the hold repair leaves as an output's driver gives the port a slow edge,
+# which switching neighbours outside the level push far (run record Crosstalk). Each such
+# output gets the level's output buffer behind the delay cell.
+set output_buffers 0
+if {"hold" in $eco_steps && [info exists eco_output_buffer]} {
+  set buffer_master [[ord::get_db] findMaster $eco_output_buffer]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [lsearch -exact $eco_hold_cells [[[$driver getInst] getMaster] getName]] < 0} continue
+    set inner [odb::dbNet_create $block eco_output_net$output_buffers]
+    $driver disconnect
+    $driver connect $inner
+    set buffer [odb::dbInst_create $block $buffer_master eco_output_buffer$output_buffers]
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    lassign [[$driver getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    lappend touched $net $inner
+    incr output_buffers
+  }
+  global_connect
+}
+puts "eco: $slew_buffers slew and $hold_buffers hold buffers on the extracted wires, $output_buffers output buffers, $resized cells resized"
 detailed_placement
 check_placement -verbose
 foreach inst $locked {

@@ -59,7 +59,7 @@ if {[info exists port_buffer]} {
 
 # Buffer high fan-out nets and repair slew
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $design_slew_margin
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 

@@ -26,7 +26,7 @@ estimate_parasitics -global_routing
 report_stage global_route_before_repair $build
 file delete $build/congestion_repaired.rpt
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $design_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

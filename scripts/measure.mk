@@ -120,16 +120,13 @@ $(addsuffix /inserted_cells,$(LEVELS)): %/inserted_cells: $(BUILD)/%/$(MEASURE_S
 # read in place while the report goes to this build.
 HOLD_BUILD ?= $(BUILD)
 
-# The goal comes from the class readings of release 1.4 (Hold cells of the partition by
-# class, section Release 1.4). On release 1.3's routed partition, the hold ECO without its
-# padding of ends that meet the margin left 457 cells, and the chains ordered by clock
-# arrival one fewer: 456. The link budget trial on release 1.3's outline cut the top link
-# inputs' cells from 226 to 66 at a budget of 25 ps, about 100 at the unpadded count, and
-# the outputs at -30 ps add the few whose slack without a cell lies under the 6 ps margin
-# (the class minimum was 4.6 ps), about 5: 361. Another 40 cover the spread between
-# layouts, since the classes outside the link inputs held 119 and 152 cells on two layouts
-# with the same ECO: 401, rounded to 400.
-HOLD_CELL_GOAL ?= 400
+# The goal comes from the class reading of release 1.5's trial, whose sharper edges (70% of
+# each slew limit in hand) make short paths faster. At release 1.4's core the trial's ECO
+# left 781 cells: 251 at the top link inputs, 184 at the outputs, 144 on scan hops, 103 at
+# the memories, 61 at the half-clock inputs and 38 more. With the same ECO on the larger
+# core, another 20 cover the spread between layouts: 801, rounded to 800 (Hold cells of the
+# partition by class, section Release 1.5).
+HOLD_CELL_GOAL ?= 800
 hold_report = $(BUILD)/measure/lpm_partition$(if $(filter-out final,$(MEASURE_STAGE)),_$(MEASURE_STAGE))_hold_classes
 lpm_partition/hold_classes: $(HOLD_BUILD)/lpm_partition/$(MEASURE_STAGE).odb $(HOLD_BUILD)/lpm_partition/cts.odb scripts/hold_classes.tcl
 	@mkdir -p $(BUILD)/measure

@@ -95,3 +95,18 @@ set eco_hold_missed_only 1
 # neighbours' threshold voltage. Decap cells put in after routing can break spacing to the
 # wires, so none are used.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Crosstalk
+# The ECO's threshold swaps read late paths with crosstalk counted, at the full push of
+# switching neighbours (factor 2), which took the routed trial from -134.1 to -28.2 ps with
+# 2,540 swaps. Hold is then repaired on plain delays at FF alone. Repaired with crosstalk
+# counted, hold took 1,898 cells and left setup at SS 12.7 ps short on plain delays, and
+# with SS loaded as well it took 1,865, of which 518 went to link outputs on the two
+# corners' mixed reference (run record Crosstalk).
+set eco_coupling_factor 2
+
+# Output drivers
+# An output that the hold repair leaves on a delay cell takes a BUFx4f after it. In release
+# 1.4, 50 outputs were so driven, and a ring hop's clock-to-output through the view read 431
+# ps on plain delays and 699 ps with crosstalk counted, behind an HB1xp67 at 233 ps of slew.
+set eco_output_buffer BUFx4f_ASAP7_75t_R

@@ -2,14 +2,15 @@
 
 # Floorplan
 # The outline stands on its short edge at 1:1.6, and its core holds the built partition's
-# cells, taps and memories at 53% or a little more. Release 1.3's placed area (9,413 um2) gave
-# a core of 105.30 x 168.48 um at 53.06%, but the hold cells that the ECO no longer pads took
-# the built area there down to 9,341 um2 (52.65%). The trial layouts point to about 9,330 um2
-# built, which at 53.4% needs 17,470 um2, and 1.6:1 rounded down to whole sites and rows
-# gives 104.49 x 167.13 um (1,935 sites, 619 rows, 17,463 um2). Macros sit flush with the
+# cells, taps and memories at 53% to 56%. Release 1.4's core (104.49 x 167.13 um) held
+# 9,369 um2 at 53.65%. The sharper edges that release 1.5 asks of repair (below) took a trial
+# at that core to 9,875 um2 with its output buffers, or 56.5%. The core is therefore the
+# largest at 1:1.6 in whole sites and rows whose die keeps within the die area goal of
+# 18,360 um2: 105.30 x 168.48 um (1,950 sites, 624 rows, 17,741 um2), which the trial's area
+# fills to 55.7%, in a die of 107.46 x 170.64 um (18,337 um2). Macros sit flush with the
 # core, so the margin holds only the pins and the edge of the power grid.
-set die_width 106.65
-set die_height 169.29
+set die_width 107.46
+set die_height 170.64
 set core_margin 1.08
 set macro_halo 1.0
 # Stacked node banks stand 21 M4 tracks apart, because a read data pin 48 nm above the lower
@@ -47,3 +48,11 @@ set scan_enable_fanout 32
 set utilization_band {53 56}
 set level_top_layer M6
 set scan_length_spread 2
+
+# Slew
+# Repair keeps 70% of each Liberty slew limit in hand, because the layout tool's coupling
+# model pushes an edge the further the slower it is. With no margin the routed release 1.4
+# partition read -318.5 ps of setup at SS with crosstalk counted. At 70% the routed trial
+# read -134.1 ps for 4.7% more cell area, and at 80% -65.6 ps for 9.6%, which the die area
+# goal cannot hold (run record Crosstalk).
+set design_slew_margin 70

@@ -62,8 +62,10 @@ set hold_margin -20
 # Global routing
 # As in the partition, the global routes keep 10% of each layer's tracks for detailed
 # routing. At 25% the gated top's global routes kept 39 edges over capacity beside the result
-# table, each with free tracks; at 10% none, and detailed routing ended clean.
-set routing_adjustment 0.1
+# table, each with free tracks; at 10% none, and detailed routing ended clean. With the
+# sharper edges of release 1.5, the repair's buffers left one edge of the west channel (x 11.4,
+# y 181.3 um) one track over at 10%, and at 9% none.
+set routing_adjustment 0.09
 
 # Detailed routing
 set route_iterations 64
@@ -108,3 +110,11 @@ set eco_hold_missed_only 1
 # The spine and channels leave wide gaps in the rows, which single-site fillers alone would
 # fill with several million cells, so decap cells of each threshold take the gaps first.
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_L DECAPx6_ASAP7_75t_R DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_L DECAPx4_ASAP7_75t_R DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_L DECAPx2_ASAP7_75t_R DECAPx2_ASAP7_75t_SL FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+
+# Crosstalk
+# As in the partition, cells on paths within 10 ps of setup with crosstalk counted take their
+# SLVT twins in the ECO (5,183 in the trial, from -220.0 to -160.7 ps), and outputs left on a
+# delay cell get a BUFx4f.
+set eco_coupling_factor 2
+set eco_setup_margin 10
+set eco_output_buffer BUFx4f_ASAP7_75t_R

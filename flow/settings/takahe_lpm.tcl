@@ -49,3 +49,7 @@ set scan_enable_fanout 32
 set level_top_layer M7
 set channel_limit 12.0
 set scan_length_spread 2
+
+# Slew
+# Repair keeps 70% of each Liberty slew limit in hand, as in the partition.
+set design_slew_margin 70
