@@ -109,12 +109,11 @@ output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# Power at the bench workload, from release 1.3's figure of 17.847 mW (the release 1.3 record)
-# less the expected savings of the smaller outline, read from that run's instance power: the
-# wires, whose share of the 2.724 mW of switching power is taken as 60%, shorten with the
-# outline's sides by 2.5% (0.041 mW), and about 400 of the 1,032 hold cells, 0.041 mW in
-# all, go (0.016 mW). Expected 17.79 mW; the goal adds 0.05 mW for the layout's spread and
-# rounds up to 0.01 mW, which is also release 1.3's figure rounded down.
+# Power at the bench workload, from the sign-off power of release 1.5's partition trial at
+# release 1.4's core: 18.181 mW against release 1.4's 17.803 mW, for the sharper edges and the
+# SLVT swaps of the crosstalk repair (run record Crosstalk). The larger core lengthens the
+# outline's sides by 0.8%, about 0.01 mW of wire. Expected 18.19 mW; the goal adds 0.05 mW for
+# the layout's spread.
 [[goal]]
 figure = "power_mw"
-max = 17.84
+max = 18.24

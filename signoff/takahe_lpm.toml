@@ -69,12 +69,12 @@ what = "unread_input"
 names = ["upd_data[63]", "upd_data[64]", "upd_data[65]", "upd_data[66]", "upd_data[67]", "upd_data[68]", "upd_data[69]", "upd_data[70]", "upd_data[71]", "upd_data[72]", "upd_data[73]", "upd_data[74]", "upd_data[75]", "upd_data[76]", "upd_data[77]"]
 reason = "update word bits 77 to 63 belong to no field of any command"
 
-# Power at the bench workload, from release 1.3's figure of 187.782 mW (the release 1.3 record)
-# less the expected savings: eight partitions at 0.057 mW each (see the partition's goal),
-# and 0.03 mW of the top's own 6.065 mW of switching power, taking 60% of it as wire and half
-# of that wire as shortened by 1.7% with the die. Expected 187.29 mW; the goal adds eight
-# times the partition's 0.05 mW for the layout's spread and rounds up to 0.1 mW, which is
-# also release 1.3's figure rounded down.
+# Power at the bench workload, from release 1.4's figure of 187.546 mW (the release 1.4
+# record) with the costs of the crosstalk repair: eight partitions at 0.39 mW each (see the
+# partition's goal), and about 0.3 mW for the top's own sharper edges, taken as 1.5% of the
+# 21 mW of its logic outside the result banks. Fewer hold cells at the top (about 580 fewer
+# delay cells) are not counted. Expected 190.97 mW; the goal adds eight times the partition's
+# 0.05 mW for the layout's spread and rounds up to 0.1 mW.
 [[goal]]
 figure = "power_mw"
-max = 187.7
+max = 191.4
