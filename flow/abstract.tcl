@@ -24,6 +24,38 @@ if {$checkpoint eq "place"} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Write how far the mean register clock lies before the latest
+# The timing view's clock tree path is that of the latest sink alone, while the top balances
+# its own registers against the partition's mean core clock register, as the port budgets
+# count. The top subtracts this spread from the view's figure.
+if {$checkpoint ne "place"} {
+  set latest 0.0
+  set sums [dict create core_clk 0.0 half_clk 0.0]
+  set counts [dict create core_clk 0 half_clk 0]
+  foreach pin [all_registers -rise_clock [all_clocks] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set arrival [get_property $pin arrival_max_rise]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    if {$clock eq "core_clk"} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+    if {[get_property $cell is_macro] || ![dict exists $sums $clock]} continue
+    if {1 in [lmap output [get_pins -quiet -of_objects $cell -filter "direction == output"] {sta::is_clock $output}]} continue
+    dict set sums $clock [expr {[dict get $sums $clock] + $arrival}]
+    dict incr counts $clock
+  }
+  if {![dict get $counts core_clk] || ![dict get $counts half_clk]} {
+    error "views: no core or half clock register to measure"
+  }
+  set mean [expr {[dict get $sums core_clk] / [dict get $counts core_clk]}]
+  set half [expr {[dict get $sums half_clk] / [dict get $counts half_clk]}]
+  set file [open $view_dir/lpm_partition_[string tolower $corner]_clock.txt w]
+  puts $file [format "latest %.2f mean %.2f half %.2f" $latest $mean $half]
+  close $file
+  puts [format "views: latest core clock sink %.1f ps, mean of %d core clock registers %.1f ps, of %d half clock registers %.1f ps" \
+    $latest [dict get $counts core_clk] $mean [dict get $counts half_clk] $half]
+}
+
 # Write the timing view and, once, the abstract
 set name [string tolower $corner]
 file mkdir $view_dir

@@ -37,15 +37,17 @@ $(BUILD)/%/eco.inputs: $(BUILD)/%/route.odb flow/eco.tcl flow/backend.mk tools/l
 # Each level repairs hold in a second session with the fast corner alone. With both corners
 # in one session, the ports' budgets, which count from the registers' mean clock arrival, read
 # that arrival with the two corners mixed, and the repair put delay on link outputs that
-# sign-off, one corner at a time, finds in no need.
+# sign-off, one corner at a time, finds in no need. A last session with both corners puts
+# buffers on the outputs that the hold repair left on delay cells.
 ECO_HOLD_CORNERS_lpm_partition := ff
 ECO_HOLD_CORNERS_takahe_lpm := ff
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.inputs
 	@echo "hold ECO of $*"
 	@$(level_environment) $(if $(ECO_HOLD_CORNERS_$*),ECO_STEPS=setup ECO_OUTPUT=eco_setup) $(call layout,flow/eco.tcl) > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; false)
-	$(if $(ECO_HOLD_CORNERS_$*),@$(level_environment) ECO_STEPS=hold ECO_INPUT=eco_setup CORNERS="$(ECO_HOLD_CORNERS_$*)" $(call layout,flow/eco.tcl) > $(@D)/eco_hold.log 2>&1 || (tail -20 $(@D)/eco_hold.log; false))
-	@grep -h "^eco: " $(@D)/eco.log $(if $(ECO_HOLD_CORNERS_$*),$(@D)/eco_hold.log)
-	@cat $(if $(ECO_HOLD_CORNERS_$*),$(@D)/eco_setup.summary) $(@D)/eco.summary
+	$(if $(ECO_HOLD_CORNERS_$*),@$(level_environment) ECO_STEPS=hold ECO_INPUT=eco_setup ECO_OUTPUT=eco_hold CORNERS="$(ECO_HOLD_CORNERS_$*)" $(call layout,flow/eco.tcl) > $(@D)/eco_hold.log 2>&1 || (tail -20 $(@D)/eco_hold.log; false))
+	@$(level_environment) ECO_STEPS=outputs ECO_INPUT=$(if $(ECO_HOLD_CORNERS_$*),eco_hold,eco) $(call layout,flow/eco.tcl) > $(@D)/eco_outputs.log 2>&1 || (tail -20 $(@D)/eco_outputs.log; false)
+	@grep -h "^eco: " $(@D)/eco.log $(if $(ECO_HOLD_CORNERS_$*),$(@D)/eco_hold.log) $(@D)/eco_outputs.log
+	@cat $(if $(ECO_HOLD_CORNERS_$*),$(@D)/eco_setup.summary $(@D)/eco_hold.summary) $(@D)/eco.summary
 
 # Fill, final checks and layout files
 # The database and DEF are written by the layout step, and the GDS is merged from the DEF and
@@ -70,7 +72,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/stream_gds.py
 VIEW_CORNERS := ss tt ff
 $(BUILD)/lpm_partition/views.inputs: $(BUILD)/lpm_partition/final.odb flow/abstract.tcl flow/setup.tcl constraints/lpm_partition.func.sdc FORCE
 	$(stamp)
-$(BUILD)/lpm_partition/views/lpm_partition.lef $(VIEW_CORNERS:%=$(BUILD)/lpm_partition/views/lpm_partition_%.lib) &: $(BUILD)/lpm_partition/views.inputs
+$(BUILD)/lpm_partition/views/lpm_partition.lef $(VIEW_CORNERS:%=$(BUILD)/lpm_partition/views/lpm_partition_%.lib) $(VIEW_CORNERS:%=$(BUILD)/lpm_partition/views/lpm_partition_%_clock.txt) &: $(BUILD)/lpm_partition/views.inputs
 	@mkdir -p $(BUILD)/lpm_partition/views
 	@echo "routed views of lpm_partition"
 	@$(foreach corner,$(VIEW_CORNERS),DESIGN=lpm_partition BUILD_DIR=$(BUILD)/lpm_partition SDC=constraints/lpm_partition.func.sdc \

@@ -11,7 +11,7 @@ takahe_lpm/trunk: $(BUILD)/takahe_lpm/trunk.odb
 # Every layout step of the top reads the routed partition's LEF and its timing view for each
 # corner. The setting is private, so that a partition step started from here keeps its own.
 PARTITION_VIEWS := $(BUILD)/lpm_partition/views
-PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/lpm_partition.lef $(VIEW_CORNERS:%=$(PARTITION_VIEWS)/lpm_partition_%.lib)
+PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/lpm_partition.lef $(VIEW_CORNERS:%=$(PARTITION_VIEWS)/lpm_partition_%.lib) $(VIEW_CORNERS:%=$(PARTITION_VIEWS)/lpm_partition_%_clock.txt)
 $(BUILD)/takahe_lpm/%: private level_environment = DESIGN=takahe_lpm BUILD_DIR=$(BUILD)/takahe_lpm \
   SDC=constraints/takahe_lpm.func.sdc PARTITION_LEF=$(PARTITION_VIEWS)/lpm_partition.lef \
   PARTITION_LIB=$(PARTITION_VIEWS)/lpm_partition_ss.lib

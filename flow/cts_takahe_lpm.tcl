@@ -221,8 +221,19 @@ proc view_insertion {corner kind slew} {
   expr {[lindex $values $index] + $fraction * ([lindex $values [expr {$index + 1}]] - [lindex $values $index])}
 }
 
+# Read how far the partition's mean register lies before its latest sink at the slow corner
+set file [open [string map {_ss.lib _ss_clock.txt} $::env(PARTITION_LIB)]]
+if {![regexp {^latest ([-0-9.]+) mean ([-0-9.]+) half ([-0-9.]+)} [read $file] -> view_latest view_mean view_half]} {
+  error "no clock arrivals in the partition's slow view"
+}
+close $file
+set view_spread [expr {$view_latest - $view_mean}]
+set partition_half_offset [expr {$view_half - $view_mean}]
+puts [format "clock tree: the partition's mean core register lies %.1f ps before its latest sink, its half registers %.1f ps after" \
+  $view_spread $partition_half_offset]
+
 # Measure the register arrivals at the slow corner
-# A partition's registers see its pin arrival plus its own insertion. The top's registers
+# A partition's registers see its pin arrival plus its own mean insertion. The top's registers
 # count by their mean, as the port budgets do, and the dividers, clocked early on purpose,
 # count with neither group. The half and update registers count apart, since each divider
 # has a tap of its own.
@@ -244,7 +255,7 @@ proc measure_arrivals {} {
     if {[[$inst getMaster] getName] ne "lpm_partition"} continue
     set pin [get_pins [$inst getName]/$::clock_port]
     set slew [get_property $pin slew_max_rise]
-    set partition_sum [expr {$partition_sum + [get_property $pin arrival_max_rise] + [view_insertion ss max $slew]}]
+    set partition_sum [expr {$partition_sum + [get_property $pin arrival_max_rise] + [view_insertion ss max $slew] - $::view_spread}]
     incr partition_count
   }
   set divided_registers [lmap cell [all_registers -clock {half_clk update_clk}] {get_full_name $cell}]

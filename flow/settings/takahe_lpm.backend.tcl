@@ -27,11 +27,6 @@ set memory_clock_buffer BUFx4f_ASAP7_75t_SL
 set balance_buffer BUFx4f_ASAP7_75t_SL
 set balance_tolerance 15.0
 
-# Half registers
-# A partition's half registers are clocked about 38 ps after its core registers at the slow
-# corner (205 to 208 ps from its clock pin against 158 to 178 ps, partition run part-05).
-set partition_half_offset 38.0
-
 # Scan chain order on the tree
 # A chain that passes between the core, half and update trees does so through this latch.
 set scan_lockup_latch DLLx1_ASAP7_75t_R
@@ -118,3 +113,4 @@ set fill_cells {DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx10_ASAP7_75t_SL 
 set eco_coupling_factor 2
 set eco_setup_margin 10
 set eco_output_buffer BUFx4f_ASAP7_75t_R
+set eco_output_setup_margin 20
