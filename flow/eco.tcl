@@ -145,17 +145,21 @@ if {"setup" in $eco_steps} {
   # moves and no wire changes. Clock gates keep theirs, since a faster gate would move the
   # clock of every register behind it, against the skew and the chains' order.
   # The swaps may read late paths with crosstalk counted, at the level's coupling factor, and
-  # timing goes back to plain delays after them.
+  # timing goes back to plain delays after them. Paths from and to the ports then keep their
+  # cells: faster cells there miss the link hold budgets, and the delay cells that hold repair
+  # adds at the fast corner alone take the setup of the link outputs at the slow one.
   if {[info exists eco_setup_margin]} {
     if {[info exists eco_coupling_factor]} {
       set_coupling_timing $eco_coupling_factor
     }
+    set skip_link_paths [info exists eco_coupling_factor]
     set swapped 0
     for {set round 0} {$round < 10} {incr round} {
       set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_setup_margin]
       if {![llength $paths]} break
       set round_swaps 0
       foreach path $paths {
+        if {$skip_link_paths && ([get_property [get_property $path startpoint] is_port] || [get_property [get_property $path endpoint] is_port])} continue
         foreach point [get_property $path points] {
           set pin [get_property $point pin]
           if {[get_property $pin is_port]} continue
@@ -222,11 +226,16 @@ if {"hold" in $eco_steps} {
 
 # Drive the outputs from buffers
 # A delay cell that the hold repair leaves as an output's driver gives the port a slow edge,
-# which switching neighbours outside the level push far (run record Crosstalk). Each such
-# output gets the level's output buffer behind the delay cell.
+# which switching neighbours outside the level push far (run record Crosstalk). This step
+# runs in a session of its own with both corners, after the hold repair, and gives each such
+# output the level's output buffer behind the delay cell. An output whose setup the buffer
+# leaves under the level's margin at any scene keeps its delay cell as driver, since the
+# setup budget of a link output leaves little room, and the margin covers what the buffer's
+# routed wires add to this session's reading.
 set output_buffers 0
-if {"hold" in $eco_steps && [info exists eco_output_buffer]} {
+if {"outputs" in $eco_steps} {
   set buffer_master [[ord::get_db] findMaster $eco_output_buffer]
+  set candidates {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} continue
     set net [$bterm getNet]
@@ -246,10 +255,33 @@ if {"hold" in $eco_steps && [info exists eco_output_buffer]} {
     lassign [[$driver getInst] getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    lappend added $buffer
-    lappend touched $net $inner
+    lappend candidates [list [$bterm getName] $driver $net $inner $buffer]
     incr output_buffers
   }
+
+  # Take back the buffers that break setup
+  set kept 0
+  foreach candidate $candidates {
+    lassign $candidate port driver net inner buffer
+    set path [lindex [find_timing_paths -path_delay max -to [get_ports $port]] 0]
+    if {$path eq ""} {
+      error "eco: no setup path to output $port"
+    }
+    set slack [get_property $path slack]
+    if {$slack < $eco_output_setup_margin} {
+      odb::dbInst_destroy $buffer
+      $driver disconnect
+      $driver connect $net
+      odb::dbNet_destroy $inner
+      puts [format "eco: output %s keeps its delay cell as driver, setup %.1f ps with a buffer" $port $slack]
+      continue
+    }
+    lappend added $buffer
+    lappend touched $net $inner
+    incr kept
+  }
+  puts "eco: [llength $candidates] outputs driven by delay cells, $kept given buffers"
+  set output_buffers $kept
   global_connect
 }
 puts "eco: $slew_buffers slew and $hold_buffers hold buffers on the extracted wires, $output_buffers output buffers, $resized cells resized"

@@ -44,6 +44,7 @@ set classes {
   hold_repair     {^hold[0-9]+$}                       repeater
   eco             {^eco_hold(_repair)?[0-9]+$}         repeater
   eco_slew        {^eco_slew_repair[0-9]+$}            repeater
+  eco_output      {^eco_output_buffer[0-9]+$}          repeater
   rebuffer        {^rebuffer[0-9]+$}                   repeater
   setup_logic     {^remap[0-9]+$}                      logic
   design_slew     {^load_slew[0-9]+$}                  repeater
