@@ -291,8 +291,8 @@ for {set round 0} {$round < 4} {incr round} {
   if {$last_gap ne "" && $added > 0} {
     set step_delay [expr {max(5.0, ($last_gap - $gap) / $added)}]
   }
-  if {$gap < $balance_tolerance} break
-  set added [expr {max(1, int(round($gap / $step_delay)))}]
+  if {$gap - $balance_target < $balance_step} break
+  set added [expr {max(1, int(round(($gap - $balance_target) / $step_delay)))}]
   set last_gap $gap
   [$register_input getInst] setDoNotTouch 0
   for {set count 0} {$count < $added} {incr count} {
@@ -318,7 +318,7 @@ for {set round 0} {$round < 4} {incr round} {
   global_connect
   detailed_placement
 }
-if {$gap < -$balance_tolerance} {
+if {$gap - $balance_target < -$balance_tolerance} {
   puts [format "clock tree: the top's registers are %.1f ps later than the partitions' registers" [expr {-$gap}]]
 }
 

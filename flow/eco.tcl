@@ -145,21 +145,17 @@ if {"setup" in $eco_steps} {
   # moves and no wire changes. Clock gates keep theirs, since a faster gate would move the
   # clock of every register behind it, against the skew and the chains' order.
   # The swaps may read late paths with crosstalk counted, at the level's coupling factor, and
-  # timing goes back to plain delays after them. Paths from and to the ports then keep their
-  # cells: faster cells there miss the link hold budgets, and the delay cells that hold repair
-  # adds at the fast corner alone take the setup of the link outputs at the slow one.
+  # timing goes back to plain delays after them.
   if {[info exists eco_setup_margin]} {
     if {[info exists eco_coupling_factor]} {
       set_coupling_timing $eco_coupling_factor
     }
-    set skip_link_paths [info exists eco_coupling_factor]
     set swapped 0
     for {set round 0} {$round < 10} {incr round} {
       set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_setup_margin]
       if {![llength $paths]} break
       set round_swaps 0
       foreach path $paths {
-        if {$skip_link_paths && ([get_property [get_property $path startpoint] is_port] || [get_property [get_property $path endpoint] is_port])} continue
         foreach point [get_property $path points] {
           set pin [get_property $point pin]
           if {[get_property $pin is_port]} continue
@@ -222,6 +218,58 @@ if {"hold" in $eco_steps} {
     }
     puts "eco: [get_full_name $inst] ($cell) before $pin_name"
   }
+}
+
+# Split the scan enable nets that carry too many loads
+# Timing repair may take buffers out of the scan enable tree and gather their loads on one
+# net, over the tree's fanout. Each such net gets buffers that take its loads in groups by
+# location.
+set enable_buffers 0
+if {"outputs" in $eco_steps} {
+  set enable_master [[ord::get_db] findMaster $scan_enable_buffer]
+  set frontier [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend loads $iterm
+        if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      if {[llength $loads] <= $scan_enable_fanout} continue
+      set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] 0]}]]
+      set groups [expr {([llength $loads] + $scan_enable_fanout - 1) / $scan_enable_fanout}]
+      set size [expr {([llength $loads] + $groups - 1) / $groups}]
+      for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+        set group [lmap item [lrange $sorted $first [expr {$first + $size - 1}]] {lindex $item 0}]
+        set buffer [odb::dbInst_create $block $enable_master eco_enable_buffer$enable_buffers]
+        set branch [odb::dbNet_create $block eco_enable_net$enable_buffers]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        set xs {}
+        set ys {}
+        foreach iterm $group {
+          lassign [[$iterm getInst] getLocation] x y
+          lappend xs $x
+          lappend ys $y
+          $iterm disconnect
+          $iterm connect $branch
+        }
+        $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        $buffer setPlacementStatus PLACED
+        lappend added $buffer
+        lappend touched $branch
+        incr enable_buffers
+      }
+      lappend touched $net
+      puts "eco: scan enable net [$net getName] with [llength $loads] loads split into $groups"
+    }
+    set frontier $next
+  }
+  global_connect
 }
 
 # Drive the outputs from buffers

@@ -291,14 +291,3 @@ while {[llength $loads] > $scan_enable_fanout} {
   set loads $inputs
   incr level
 }
-
-# Keep the scan enable tree as built
-# Repair's slew margin would otherwise buffer its nets again and gather more loads on one net
-# than the tree allows. The enable only switches in shift, whose clock leaves time for slow
-# edges.
-foreach inst [$block getInsts] {
-  if {[string match scan_enable_buffer_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-    [[$inst findITerm Y] getNet] setDoNotTouch 1
-  }
-}

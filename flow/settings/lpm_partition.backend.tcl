@@ -51,11 +51,8 @@ set hold_margin -20
 # into a southern band 7% smaller, and after timing repair one edge beside the slot array
 # stayed one track over. Spreading the cells instead (density 0.55) cleared it and cost
 # 9 ps of setup on the global routes. At 8% detailed routing needs six rounds to end clean,
-# where it needed two on the same placement at 10%. Release 1.5's sharper edges and larger
-# core left one edge beside the slot array (x 49.6, y 40.5 um) one track over at 8%. At 7%
-# none stays over and detailed routing ends clean, where a density of 0.58 at 8% left two
-# edges over and 48 ps of setup on the global routes.
-set routing_adjustment 0.07
+# where it needed two on the same placement at 10%.
+set routing_adjustment 0.08
 
 # Detailed routing
 set route_iterations 64

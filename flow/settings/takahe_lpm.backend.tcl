@@ -27,6 +27,16 @@ set memory_clock_buffer BUFx4f_ASAP7_75t_SL
 set balance_buffer BUFx4f_ASAP7_75t_SL
 set balance_tolerance 15.0
 
+# Balance target
+# The tree's balance reads the partitions' registers on the global routes and the views about
+# 17 ps earlier against the top's registers than the clock report reads them on the routed
+# and extracted block: release 1.4 balanced to -28.4 ps by the partitions' mean and measured
+# -10.3 ps at SS, and release 1.5's first balance by the mean gave +9.1 and measured +25.1 ps.
+# The top's registers are therefore delayed until the partitions lead them by 17 ps on the
+# global routes, within half a balance buffer's delay.
+set balance_target -17.0
+set balance_step 8.0
+
 # Scan chain order on the tree
 # A chain that passes between the core, half and update trees does so through this latch.
 set scan_lockup_latch DLLx1_ASAP7_75t_R
