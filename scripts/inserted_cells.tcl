@@ -45,6 +45,7 @@ set classes {
   eco             {^eco_hold(_repair)?[0-9]+$}         repeater
   eco_slew        {^eco_slew_repair[0-9]+$}            repeater
   eco_output      {^eco_output_buffer[0-9]+$}          repeater
+  eco_enable      {^eco_enable_buffer[0-9]+$}          repeater
   rebuffer        {^rebuffer[0-9]+$}                   repeater
   setup_logic     {^remap[0-9]+$}                      logic
   design_slew     {^load_slew[0-9]+$}                  repeater
@@ -252,6 +253,7 @@ set titles {
   hold_repair "hold repair buffers" eco "ECO hold buffers" placer "global placement buffers"
   setup_rebuffer "setup repair buffers" setup_logic "setup repair, rebuilt logic"
   design_slew "design repair, slew" eco_slew "design repair on the extracted wires, slew"
+  eco_output "ECO output buffers" eco_enable "ECO scan enable buffers"
   design_cap "design repair, capacitance"
   design_length "design repair, long wire" design_wire "design repair, along one wire"
   design_fanout "design repair, fanout" port_input "port buffers, inputs"
