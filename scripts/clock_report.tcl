@@ -205,8 +205,8 @@ if {$level eq "lpm_partition"} {
 }
 
 # Read the top's figures of the partition
-# The view's latest-register table at the pin's slew is given beside the mean, because the
-# top's tree balance aims at it.
+# The view's latest-register table at the pin's slew is given beside the mean. The top's tree
+# balance starts from it and takes off the partition's spread between latest and mean.
 if {$level eq "takahe_lpm"} {
   set partition_insertion ""
   if {[info exists ::env(PARTITION_INSERTION)] && [file exists $::env(PARTITION_INSERTION)]} {
