@@ -1,12 +1,12 @@
-Crosstalk reading of release 1.4
-================================
+Crosstalk
+=========
 
-Release 1.4 signs off on grounded parasitics, so a switching neighbour adds no
-delay to a late edge and takes none from an early one. This record reads
-crosstalk on the routed layouts of release 1.4 (commit a80d310, build release10)
-with the layout tool's own coupling model, and turns the reading into the
-project's check ``make crosstalk``. Every figure below comes from that build,
-read in place, with the reports in this branch's own build folder.
+The sign-off times grounded parasitics, so a switching neighbour adds no delay
+to a late edge and takes none from an early one. This record reads crosstalk
+with the layout tool's own coupling model, first on the routed layouts of
+release 1.4 (commit a80d310, build release10), which it turns into the
+project's check ``make crosstalk``, then on the trial layouts of the repair and
+on release 1.5. Each figure names the layout that it comes from.
 
 Model
 -----
@@ -238,49 +238,135 @@ same holds in the database sessions of the partition and the top. Under this
 model the clock trees keep their skew, and every failure above is a data-path
 push.
 
-Cause and repair by class
--------------------------
+Repair
+------
 
-Setup at SS fails by up to 417 ps, a third of the 888.9 ps period, and no layout
-change of one class can recover that. The pushes of 180 to 230 ps fall on nets of
-50 to 230 um on M4 to M7, mostly driven by BUFx2 to BUFx5 and INVx1 cells that
-repair inserted (``load_slew`` and ``rebuffer`` cells). These are the repairs proposed, each to be tried in its own
-run against the figures above:
+The largest pushes fall on slow edges. On the partition's worst path at SS, ten
+stages of about 100 ps of slew each gained 35 to 85 ps, from 891.9 to
+1,244.8 ps of arrival, while the path's slews and loads stayed the same. At the
+top, the worst ring hop lost 267 ps inside the partition's view alone: the
+view's clock-to-output to ``ring_out_valid[1]`` read 431.3 ps plain and
+698.6 ps with coupling, behind an HB1xp67 hold delay cell that the partition's
+hold ECO had left as the port's driver, at 233 ps of slew. In release 1.4, 50 of
+the partition's outputs were driven so. Each attempt below was judged on the
+routed partition (or top) in a session of the layout tool with the same
+coupling model as the check, on the database's own extraction (so its figures
+differ from the check's netlist sessions by some ps).
 
-- Top links and ring hops (worst -417 and -376 ps flat at SS, -13 ps hold in
-  the partition). The table write data (``tbl_wdata``, broadcast to all eight
-  partitions on 120 to 150 um of M6) and the return data (``ret_data``) run as
-  long buses of weak buffers. Drive them with BUFx6f or stronger, keep them on
-  M6 and M7 with a double-spacing non-default rule, and break runs over 100 um
-  with a repeater. The hold side needs about 14 ps more margin on the ring and
-  link inputs of the partition.
-- Result banks (worst hold -36.5 ps at FF, 144 ends, setup -257 ps at SS). The
-  address nets from ``u_results.ram_access_ptr`` and ``ram_access_all`` run 100
-  to 234 um to the eight banks, mainly on M6, and are hastened by up to 82 ps
-  beside the bus's own other bits. Give each bank its own buffer placed at the
-  macro, so that the shared run is driven strongly and is short per load, and
-  route the address bits with double spacing. Until then the top's hold ECO
-  needs a margin of about 40 ps on these ends.
-- Partition logic and slot array (worst -346 ps setup flat, -50.9 ps hold). The
-  free list head (``u_free.head_index``) and the arrival valid bits fan out on
-  100 to 120 um of M3 and M4 to the slot array's walk, key and last registers,
-  and to the walk gates' enables (the clock gates class, -405 ps flat). Promote
-  these nets to M5 and M6 with a stronger driver and a buffer tree per slot
-  group, and add about 55 ps of hold margin on the slot array's ends in the
-  partition's hold ECO. Copying the registers per slot group would cut the
-  runs further but is an RTL change, which release 1.5 does not plan.
-- Spine (-277 ps setup, -7.9 ps hold) and top ports (-30.7 ps hold, 386 ends).
-  The same drive and spacing repair as the links. The top's port hold ends need
-  a margin of about 31 ps in the top's hold ECO. Which ports these are was not
-  read.
-- Scan (-146 ps setup flat in func, -27 ps hold at FF). Scan inputs share long
-  functional nets (``net23648`` carries both). Stitch by location after the
-  clock tree so that scan hops stay short.
-- Clock trees. No change is needed under this model, since no clock pin moves.
+=====================================================  ==============  ==============  ===========  ==========================
+Attempt (partition unless named)                       Setup SS, f. 2  Hold FF, f. 2   Plain SS     Cost
+=====================================================  ==============  ==============  ===========  ==========================
+Release 1.4, routed (before the ECO)                   -318.5 ps       -50.9 ps        -6.6 ps
+1. Timing and repair count coupling from placement on  -121.9 ps (GR)  -19.0 ps (GR)   (aim)        +2.7% cell area, one edge
+                                                                                                    of global route overflow
+1b. The same at a placement density of 0.58            -191.4 ps       (not read)      (aim)        no overflow
+2. Attempt 1 with the late-net spacing rule of repair  -121.9 ps (GR)  (not read)      (aim)        two overflow edges,
+                                                                                                    TNS -16.3 against -15.3 ns
+3. Double spacing on M4 to M6 for the 704 nets whose   -311.3 ps       -51.3 ps        -12.2 ps     TNS worse (-263 against
+   pins span more than 60 um                                                                        -235 ns)
+3t. Top: double spacing on M4 to M7, 1,948 nets over   (not read)      (not read)      +24.7 ps     two overflow edges
+    100 um                                                                                          at global route
+4. ECO swaps and hold repair with coupling counted,    -280.3 ps       +6.0 ps         (aim)        6,007 SLVT swaps (over the
+   hold at FF alone, release 1.4 routing                                                            32% share), 2,081 hold cells
+5. Repair keeps 80% of each slew limit in hand         -65.6 ps        -37.5 ps        +28.1 ps     +9.6% cell area, over the
+                                                                                                    die area goal
+6. Repair keeps 70% of each slew limit in hand         -134.1 ps       -47.9 ps        +22.8 ps     +4.7% cell area
+7. Attempt 6 with the ECO's SLVT swaps reading         -28.4 ps        -46.8 ps        +41.0 ps     2,540 swaps, 714 hold cells
+   coupling, hold on plain delays at FF alone
+8. Attempt 7 with hold repaired with coupling at FF    -111.2 ps       -1.8 ps         -12.7 ps     1,898 hold cells, plain
+   alone                                                                                            setup missed
+9. Attempt 7 with hold repaired with coupling at SS    -35.9 ps        -11.6 ps        +16.1 ps     1,865 hold cells, 518 of
+   and FF                                                                                           them at link outputs
+=====================================================  ==============  ==============  ===========  ==========================
 
-The hold margins come from the early push measured per class, and, as the
-layout tool's guide warns, a margin set for crosstalk is paid twice when the
-repair itself runs under the aim with coupling.
+The partition has little routing room (a placement density of 0.60 and 8% of
+the tracks in reserve), so spacing of any size costs global route overflow or
+longer wires, and spacing the long nets alone did not move the worst paths,
+because the pushes are spread over every stage rather than a few long nets.
+Repair that counts coupling (attempts 1, 2 and 4) spends its area where the
+plain paths already meet, and hold repair with coupling counted puts delay cells
+on the same short paths whose late edges are pushed, so that setup at SS falls
+again (attempt 8). Loading SS into the hold session keeps setup (attempt 9),
+but the two corners' mixed reference of the port budgets then pads 518 link
+outputs in shift mode, which sign-off reads in no need, the cause for which
+release 1.4 moved the partition's hold repair to FF alone.
+
+Release 1.5 takes attempt 7 at both levels, with the output buffers: repair
+keeps 70% of each slew limit in hand, the ECO's SLVT swaps read late paths with
+coupling counted (timing goes back to plain delays after them), hold is repaired
+on plain delays at FF alone with the margins of the hold correlation, and an
+output left on a delay cell takes a BUFx4f after it (146 outputs in the trial).
+The partition's core grows to hold the added area within the utilization band.
+Hold with coupling stays a listed miss, since each way of repairing it found
+here either breaks plain setup at SS or pads link outputs that need no delay.
+
+Release 1.5
+-----------
+
+Release 1.5 (commit e5b1e37) was read by ``make crosstalk`` on the layouts of
+its release run (part-11 and top-17), which equal those of the integration
+build byte for byte. Its figures against release 1.4's, with coupling counted
+(factor 2), in the check's netlist sessions:
+
+==========  =====  ======  =====  ==================  ===================  ==============
+Level       Mode   Corner  Check  Release 1.4         Release 1.5          Without coupling
+                                                                           (release 1.5)
+==========  =====  ======  =====  ==================  ===================  ==============
+Partition   func   SS      setup  -278.55 ps, 2,528   -26.44 ps, 19        +43.91 ps
+Partition   func   FF      hold   -50.85 ps, 627      -48.69 ps, 602       -0.65 ps, 2
+Partition   shift  SS      setup  +580.78 ps          +529.09 ps           +542.04 ps
+Partition   shift  FF      hold   -50.85 ps, 740      -48.69 ps, 608       -1.05 ps, 3
+Top         func   SS      setup  -386.48 ps, 4,777   -161.35 ps, 3,008    +71.97 ps
+Top         func   FF      hold   -36.46 ps, 553      -35.01 ps, 453       +5.31 ps
+Top         shift  SS      setup  +127.08 ps          +138.06 ps           +142.89 ps
+Top         shift  FF      hold   -36.46 ps, 493      -35.01 ps, 393       +5.31 ps
+Flat        func   SS      setup  -416.92 ps, 32,129  -213.46 ps, 24,062   +61.11 ps
+Flat        func   FF      hold   -50.87 ps, 3,520    -48.71 ps, 3,435     +5.31 ps
+Flat        shift  SS      setup  +123.86 ps          +129.49 ps           +145.98 ps
+Flat        shift  FF      hold   -50.87 ps, 3,410    -48.71 ps, 2,648     +5.31 ps
+==========  =====  ======  =====  ==================  ===================  ==============
+
+Eight of the twelve sessions still fail, and the check fails with them, as a
+listed miss. Setup with coupling gains 252 ps in the partition, 225 ps at the
+top and 203 ps flat. Hold with coupling gains 1.5 to 2.2 ps, because hold is
+still repaired on plain delays. The partition's netlist session reads two ring
+inputs at -0.65 ps and three at -1.05 ps in shift mode without coupling, where
+the partition's sign-off reads its worst hold at +3.3 ps. The ends were not
+identified further.
+
+By class, functional mode, with coupling (worst slack, failing ends):
+
+=================  =================  =================  =================
+Class              Partition          Top                Flat
+=================  =================  =================  =================
+Setup at SS
+Ring hops          +4.5 ps            -95.9 ps, 98       -128.4 ps, 1,831
+Top links          -26.4 ps, 19       -161.4 ps, 399     -213.5 ps, 826
+Result banks       (none)             -95.0 ps, 800      -92.5 ps, 829
+Spine              (none)             -104.4 ps, 1,673   -92.5 ps, 1,590
+Partition logic    +8.7 ps            (none)             -112.2 ps, 18,543
+Clock gates        +17.4 ps           -79.9 ps, 31       -101.8 ps, 429
+Scan               >50 ps             -63.4 ps, 6        -61.1 ps, 14
+Top ports          (none)             -9.2 ps, 1         +7.0 ps
+Hold at FF
+Ring hops          -18.1 ps, 203      +46.6 ps           +13.3 ps
+Top links          -13.4 ps, 113      +4.3 ps            -14.8 ps, 694
+Result banks       (none)             -35.0 ps, 82       -35.0 ps, 82
+Spine              (none)             -4.1 ps, 1         -4.1 ps, 1
+Partition logic    -48.7 ps, 272      (none)             -48.7 ps, 2,176
+Scan               -2.7 ps, 14        -18.4 ps, 18       -15.6 ps, 130
+Top ports          (none)             -25.2 ps, 352      -25.2 ps, 352
+=================  =================  =================  =================
+
+What limits the figure: the partition's stage logic runs within a few tens of
+ps of the period already on plain delays, so a push of 30 to 80 ps a stage on
+slow edges can only be cut by sharper edges, which cost area that the die area
+goal holds to about 5%, and by faster cells, which the ECO swapped on the paths
+that its ten rounds reached (2,990 swaps in the partition, whose 19 failing ends
+are top link paths). At the top,
+the long links and the spine's nets take the largest pushes, and spacing them
+overflowed the global routes (attempt 3t). Hold with coupling needs delay cells
+on paths whose late edges the same coupling pushes at SS (attempts 8 and 9).
 
 Failing input
 -------------
@@ -313,4 +399,11 @@ What was not run
   fewer neighbours' windows than a database session (partition -278.55 against
   -315.68 ps at SS).
 - Hold at SS and setup at FF with coupling were not judged.
-- None of the repairs above was tried.
+- Repair by the layout tool's own crosstalk repair (its noise cures) was not
+  tried at the top, where it is off from the clock tree on. Under this model
+  the cures need the aim in every stage, which attempt 1 tried at the
+  partition.
+- The attempts were judged on one draw each. The partition's layouts change
+  with every input (a slot array edge at one track of global route overflow
+  came and went between draws), so one draw's figure can differ from
+  another's by some tens of ps.
