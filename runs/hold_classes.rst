@@ -359,8 +359,10 @@ Release 1.5 gives the top's hold ECO what the partition got in release 1.4, a ho
 repair in a session of its own at the fast corner and no padding of ends that meet the
 margin, and gives the inputs of both levels their own hold margins from the offset
 between the ECO's reading and sign-off's (run record Hold correlation of the ECO with
-sign-off). Both levels were built again from the partition's clock tree stage on, in one
-``make takahe_lpm/finish`` with 4 threads. The partition's clock tree, routing and setup
+sign-off). The counts below up to section Release 1.5 as built come from a build of that
+change alone, on release 1.4's partition flow, before the crosstalk repair (run record
+Crosstalk) changed both levels again. Both levels were built again from the partition's
+clock tree stage on, in one ``make takahe_lpm/finish`` with 4 threads. The partition's clock tree, routing and setup
 session came out as in release 1.4, so the partition's changes are the ECO's alone, while
 the top was laid out again from its floorplan on the new partition views.
 
@@ -472,12 +474,67 @@ The pipe inputs took 20 more cells (58 to 78), on 58 loads against 56, and every
 class is unchanged. The partition stays within its goal of 400 by one cell, and its
 sign-off now reads the pipe inputs at +4.8 ps, where release 1.4 read +1.0 ps.
 
+Release 1.5 as built
+~~~~~~~~~~~~~~~~~~~~
+
+The crosstalk repair keeps 70% of each slew limit in hand, so short paths became faster
+and the partition's hold need moved. Its goal was set again from the class reading of a
+trial at release 1.4's core, 781 cells, to 800 before the integrated count was read
+(measurement rules, ``HOLD_CELL_GOAL``). The release layouts (part-11 and top-17, equal
+byte for byte to the integration build's) give, by ``make lpm_partition/hold_classes``::
+
+   clocks           path       place    end     cells  loads   cts  route   eco   func  shift clear  near  deep      min   median
+   core>core        functional inside   D          79     71     6      0    73     79      0     0    74     5    -22.1     -5.5
+   core>core        functional inside   macro      13     13     0      0    13     13      0     0    13     0     -7.1     -4.0
+   core>core        scan       inside   SI         51     47     0      3    48     51      0     0    46     5    -30.4     -1.1
+   core>half        functional inside   D           1      1     0      0     1      1      0     0     1     0      1.0      1.0
+   core>out:core    functional boundary port       14     14     1      0    13      0     14    13     1     0     -1.1      8.7
+   in:core>core     functional boundary D         218    205     7      7   204    218      0     2   216     0    -11.9     -7.9
+   in:core>core     scan       boundary SI          5      4     0      1     4      5      0     0     5     0    -17.3    -11.1
+   in:half>half     functional boundary D          65     49     2      0    63      0     65     0    65     0    -12.1     -9.8
+
+   cells classed 446 of 446, cells whose chain ends on loads of several classes 0
+   hold classes: 446 hold cells, within the goal of 800
+
+and by ``make takahe_lpm/link_hold_cells``::
+
+   port>partition pipe before_route              9
+   port>partition pipe eco                     392
+   port>partition scan eco                       4
+   top>top inside before_route                   2
+   top>top inside eco                           37
+   top>top port before_route                     7
+   top>top port eco                             46
+   total 497
+   top link hold: 497 hold cells, within the goal of 730
+
+=============================================  ===========  ==============  ===========
+Group                                          Release 1.4  Correlation     Release 1.5
+                                                            build
+=============================================  ===========  ==============  ===========
+Partition, all classes                         379          399             446
+Partition, link inputs (top links, pipe)       see above    189 + 78        218 + 65
+Partition, link outputs                        see above    50              14
+Top, pipe inputs                               622          413             401
+Top, scan inputs of the partitions             6            4               4
+Top, own paths                                 403          61              39
+Top, own ports                                 66           110             53
+Top, all                                       1,097        588             497
+=============================================  ===========  ==============  ===========
+
+The partition's count came in at 446 against the trial's 781, because the trial's core was
+release 1.4's smaller one, on which 184 cells went to link outputs where the release puts 14.
+The goal of 800 therefore holds the count loosely. The ECO also puts a BUFx4f behind the
+delay cell of each output that the hold repair leaves on one (13 in the partition, none at
+the top) and splits the scan enable nets that repair gathered over the tree's fanout (one
+net of 40 loads in the partition, two buffers). These are counted with the inserted cells,
+not as hold cells.
+
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-The top's sign-off was not run on the new top, so its hold at sign-off is a prediction
-from the offsets of release 1.4's top. The top's cells were counted by link group only.
-The class script reads the partition's clock structure and was not run at the top.
+The top's cells were counted by link group only. The class script reads the partition's
+clock structure and was not run at the top.
 
 Inserted cells of the partition
 -------------------------------
