@@ -1270,14 +1270,14 @@ same figures.
      - 40 ps less the 8 ps hold uncertainty, rounded down
    * - Skew between two partitions' clock pins
      - 20 ps
-     - The block's 100 ps less the partition's own 80 ps (2.2 ps measured)
+     - The block's 100 ps less the partition's own 80 ps (3.6 ps measured)
    * - Shortest channel wire
      - 0 ps
      - One 12 um channel, well under 1 ps at FF
    * - The top's balance tolerance
      - 15 ps
      - Largest gap between the mean of the partitions' registers and the
-       top's registers (10.3 ps early to 2.8 ps late measured)
+       top's registers (11.0 ps early to 4.2 ps late measured)
    * - X, ring inputs
      - 10 ps
      - 30 + 0 - 20
@@ -1292,8 +1292,15 @@ the partition's timing views and repairs them in the spine, so their inputs
 take what the top's own cells give on the balanced tree, less the tolerance.
 
 The clock report checks both figures at the top through the timing views and
-flat, in both modes at SS and FF. On the release 1.4 layouts (release run at
-``a80d310``) the eight clock pins lie within 2.2 ps at SS and 1.8 ps at FF. The
+flat, in both modes at SS and FF. On the release 1.5 layouts (release run at
+``e5b1e37``) the eight clock pins lie within 3.6 ps at SS and 3.2 ps at FF, and
+the partitions' registers are on average 8.9 ps earlier than the top's at SS
+and 1.9 ps later at FF through the views, and 11.0 ps earlier and 3.2 ps later
+flat. The top's tree balances its registers against the partitions'
+mean core register, which it takes from the partition's routed views as their
+latest sink less the spread that the views' session measures. On the release
+1.4 layouts (release run at ``a80d310``) the eight clock pins lay within 2.2 ps
+at SS and 1.8 ps at FF. The
 partitions' registers are on average 10.3 ps earlier than the top's at SS and
 2.8 ps later at FF through the views, and 11.8 ps earlier and 5.0 ps later flat.
 In shift mode both figures lie within 1.5 ps of these. The balance counts the mean over

@@ -523,10 +523,34 @@ the functional constraints               ``scan_clk`` registers
 The injected wire shows the choice of the mean. One late copy fails the pin skew, and the
 balance, which the tree can only move for all copies at once, stays within its tolerance.
 
+Release 1.5 as built
+~~~~~~~~~~~~~~~~~~~~
+
+On the first integration build of release 1.5 the balance item failed: the copies'
+registers read 25.0 ps before the top's at SS, because the top's tree balanced its
+registers against the view's latest sink, and the crosstalk repair had moved the
+partition's spread between latest and mean. The tree now balances against the mean, which
+it reads from the routed views, and aims 17 ps past it on the global routes, the offset
+between the tree's reading and the routed block's on two releases (settings of the top,
+Balance target). A first build by the mean without the offset read +25.1 ps. The
+release layouts (part-11 and top-17, equal to the integration build's) give, by
+``make clock_report``:
+
+=============  ==============  ======================  ======================
+Mode, corner   Pin skew        Balance, views (copy)   Balance, flat (copy)
+=============  ==============  ======================  ======================
+func SS        3.6 ps          -8.9 ps (-11.0, -7.4)   -11.0 ps (-13.1, -9.6)
+func FF        3.2 ps          +1.9 ps (+0.1, +3.3)    +3.2 ps (+1.3, +4.6)
+shift SS       3.6 ps          -7.5 ps (-9.5, -6.0)    -9.6 ps (-11.6, -8.1)
+shift FF       3.2 ps          +2.9 ps (+1.1, +4.3)    +4.2 ps (+2.3, +5.5)
+=============  ==============  ======================  ======================
+
+Every item passes. The pin skew reads the same through the views and flat.
+
 What was not run
 ~~~~~~~~~~~~~~~~
 
-The figures are release 1.4's layouts only. The items were not run on any other layout,
-and the sign-off was not run. Crosstalk is not counted in these arrivals. The top reads the
+Until section Release 1.5 as built, the figures are release 1.4's layouts only, and the
+sign-off was not run on them. Crosstalk is not counted in these arrivals. The top reads the
 partition's insertion from the partition session of the same ``make clock_report``, so a
 session that runs the top level alone reads whatever file an earlier run left there.
