@@ -26,3 +26,5 @@ part-09,0539bdd,lpm_partition,finish,20.7,0.0,9.9,0,0,9413,37371,50.4,"release 1
 top-15,0539bdd,takahe_lpm,finish,53.6,0.0,12.2,0,0,188790,47603,66,"release 1.3 run: 105 clock gates, trees behind the gates built first, placer buffer trees without a reason taken out; SIGNOFF PASS with 29 checks, setup +40.6 ps, hold +9.6 ps, power 187.78 mW; mutants 26 of 30 and 19 of 20",1461,14827
 part-10,a80d310,lpm_partition,finish,10.8,0.0,0.0,0,0,9369,36716,53.65,"release 1.4 run in a fresh clone, one make signoff: outline 106.65 x 169.29 um, link hold budget as pairs, hold ECO without padding with its hold repair at FF alone, chains ordered by clock arrival, SLVT swap of 74 cells on late paths; FF hold of the final stage report reads -0.0 ps with both corners in one session and 6.1 ps at FF alone; SIGNOFF PASS with 28 checks, setup +22.5 ps, hold +1.0 ps, power 17.80 mW; release bars SIGNOFF PASS with 29 checks",379,5956
 top-16,a80d310,takahe_lpm,finish,69.6,0.0,9.9,0,0,179001,48135,65.9,"release 1.4 run: die 486.43 x 563.22 um on the release 1.4 partition; SIGNOFF PASS with 29 checks, setup +71.2 ps, hold +3.0 ps, power 187.55 mW; mutants 26 of 30 and 19 of 20",1097,15410
+part-11,e5b1e37,lpm_partition,finish,49.1,0.0,0.1,0,0,9792,42285,55.20,"release 1.5 run in a fresh clone, one make signoff: outline 107.46 x 170.64 um, repair keeps 70% of each slew limit in hand, ECO SLVT swaps of 2,990 cells read with crosstalk counted, hold repair at FF alone with input margins by class, 13 output buffers behind delay cells, one scan enable net split; FF hold of the final stage report reads 0.1 ps with both corners in one session; SIGNOFF PASS with 28 checks, setup +46.2 ps, hold +3.3 ps, power 18.13 mW; release bars SIGNOFF PASS with 29 checks; crosstalk check: setup -26.4 ps, hold -48.7 ps",446,11576
+top-17,e5b1e37,takahe_lpm,finish,72.0,0.0,5.3,0,0,181981,55316,66,"release 1.5 run: die 489.67 x 566.19 um on the release 1.5 partition, tree balanced to the partitions' mean register, hold ECO at FF alone by need, ECO SLVT swaps of 4,979 cells read with crosstalk counted, 9% track reserve; SIGNOFF PASS with 29 checks, setup +78.2 ps, hold +2.9 ps, power 190.98 mW; mutants 26 of 30 and 19 of 20; crosstalk check: setup -161.4 ps (flat -213.5 ps), hold -35.0 ps (flat -48.7 ps)",497,22517
