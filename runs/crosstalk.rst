@@ -303,9 +303,11 @@ here either breaks plain setup at SS or pads link outputs that need no delay.
 Release 1.5
 -----------
 
-Release 1.5 (commit e5b1e37) was read by ``make crosstalk`` on the layouts of
-its release run (part-11 and top-17), which equal those of the integration
-build byte for byte. Its figures against release 1.4's, with coupling counted
+Release 1.5 (commit e5b1e37) was read by ``make crosstalk`` within the own
+checks of its release run, on part-11 and top-17, which equal the integration
+build's layouts byte for byte. The integration build's own reading gave the
+same figures in the functional mode and 2 to 21 ps less in shift mode at SS,
+where every session passes; the cause was not read. Its figures against release 1.4's, with coupling counted
 (factor 2), in the check's netlist sessions:
 
 ==========  =====  ======  =====  ==================  ===================  ==============
@@ -314,15 +316,15 @@ Level       Mode   Corner  Check  Release 1.4         Release 1.5          Witho
 ==========  =====  ======  =====  ==================  ===================  ==============
 Partition   func   SS      setup  -278.55 ps, 2,528   -26.44 ps, 19        +43.91 ps
 Partition   func   FF      hold   -50.85 ps, 627      -48.69 ps, 602       -0.65 ps, 2
-Partition   shift  SS      setup  +580.78 ps          +529.09 ps           +542.04 ps
+Partition   shift  SS      setup  +580.78 ps          +526.89 ps           +539.84 ps
 Partition   shift  FF      hold   -50.85 ps, 740      -48.69 ps, 608       -1.05 ps, 3
 Top         func   SS      setup  -386.48 ps, 4,777   -161.35 ps, 3,008    +71.97 ps
 Top         func   FF      hold   -36.46 ps, 553      -35.01 ps, 453       +5.31 ps
-Top         shift  SS      setup  +127.08 ps          +138.06 ps           +142.89 ps
+Top         shift  SS      setup  +127.08 ps          +142.51 ps           +146.14 ps
 Top         shift  FF      hold   -36.46 ps, 493      -35.01 ps, 393       +5.31 ps
 Flat        func   SS      setup  -416.92 ps, 32,129  -213.46 ps, 24,062   +61.11 ps
 Flat        func   FF      hold   -50.87 ps, 3,520    -48.71 ps, 3,435     +5.31 ps
-Flat        shift  SS      setup  +123.86 ps          +129.49 ps           +145.98 ps
+Flat        shift  SS      setup  +123.86 ps          +150.24 ps           +163.59 ps
 Flat        shift  FF      hold   -50.87 ps, 3,410    -48.71 ps, 2,648     +5.31 ps
 ==========  =====  ======  =====  ==================  ===================  ==============
 
