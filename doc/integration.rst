@@ -11,13 +11,123 @@ ports, words and registers are specified in the Takahe-LPM interface, and the
 floorplan, clocks, resets and budgets in the Takahe-LPM specification. These
 notes add what the chip needs beyond them.
 
-Measured figures come from the release runs of ``make signoff``. Release 1.4's,
-at commit ``a80d310``, built the routed partition of run part-10 and the
-routed top of run top-16. Release 1.3's, at commit ``0539bdd``, built part-09
+Measured figures come from the release runs of ``make signoff``. Release 1.5's,
+at commit ``e5b1e37``, built the routed partition of run part-11 and the routed
+top of run top-17. Release 1.4's, at commit ``a80d310``, built the routed
+partition of run part-10 and the routed top of run top-16. Release 1.3's, at commit ``0539bdd``, built part-09
 and top-15. The earlier releases' runs built part-06 and top-11 (release
 1.0 at ``e9baed8``, rebuilt byte for byte by release 1.1 at ``cf7644b`` and by
 release 1.2 at ``32011f5``, which then changed the top by its ECO, run top-14).
 Each table names its run, in a column or in the sentence before it.
+
+Changes in release 1.5
+======================
+
+Release 1.5 keeps release 1.4's RTL, function and ports, and repairs crosstalk
+where the layout tool's coupling model finds it (section Crosstalk). Both levels
+are laid out again, so every view changes: take the new views, netlists,
+parasitics and GDS together.
+
+- The block's outline is 489.672 x 566.190 um (277,247 um\ :sup:`2`), against
+  486.432 x 563.220 um in release 1.4, because the partition grows. The
+  lower-left corner stays where the clock enters. Take every pin position from
+  the new LEF.
+- The partition's outline is 107.460 x 170.640 um, against 106.650 x
+  169.290 um, to hold the area that the crosstalk repair adds within its
+  utilization band. Its clock pin stands at x 53.724 um on the south edge.
+- Repair keeps 70% of each Liberty slew limit in hand at both levels, so edges
+  are sharper everywhere, and the ECO swaps cells on the paths that crosstalk
+  makes late to their SLVT twins. The SLVT share is 17.6% in the partition and
+  25.3% at the top (release 1.4: 13.6% and 7.1%).
+- A partition output that the hold repair leaves on a delay cell now has a
+  BUFx4f behind it, where its setup keeps 20 ps. In release 1.4, 50 of the
+  partition's outputs were driven by an HB1xp67 delay cell at up to 233 ps of
+  slew.
+- The top's tree balances its registers against the partitions' mean core
+  register, where release 1.4 balanced them against the view's latest sink. The
+  copies' registers sit 11.0 ps before the top's at SS and 3.2 ps after them at
+  FF (clock report, flat, functional mode), and the eight partitions' clock
+  pins lie within 3.6 ps of each other.
+- The top's own registers have their mean clock arrival at 512.9 ps at SS and
+  352.9 ps at FF in the layout tool's reading (release 1.4: 513.8 and
+  348.8 ps), so the port budgets, which count from that mean, move by under
+  5 ps.
+- The partition holds 446 hold cells and the top 497 (release 1.4: 379 and
+  1,097). The top's hold is now repaired at FF alone, and only at ends that
+  miss its margins.
+- Power at the bench workload is 18.13 mW a partition and 190.98 mW for the
+  block (release 1.4: 17.80 and 187.55 mW), for the sharper edges and the
+  SLVT swaps.
+
+Crosstalk
+=========
+
+The sign-off times grounded parasitics and counts no crosstalk. The project
+reads it with the layout tool's own coupling model (``make crosstalk``), which
+pushes a late edge and hastens an early one by each net's share of coupled
+wire, by the neighbours whose timing windows meet it and by the edge's slew.
+Nothing installed analyses glitch noise on quiet nets, so none was analysed.
+With coupling counted, release 1.5 misses setup and hold; the figures stand as
+a listed miss in the README (run record Crosstalk, section Release 1.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - With coupling (functional mode)
+     - Setup at SS, release 1.4
+     - Setup at SS, release 1.5
+     - Hold at FF, release 1.4
+     - Hold at FF, release 1.5
+   * - Partition alone
+     - -278.6 ps
+     - -26.4 ps
+     - -50.9 ps
+     - -48.7 ps
+   * - Top, partition by its views
+     - -386.5 ps
+     - -161.4 ps
+     - -36.5 ps
+     - -35.0 ps
+   * - Flat
+     - -416.9 ps
+     - -213.5 ps
+     - -50.9 ps
+     - -48.7 ps
+
+At the ports of the block, the paths of the top's own ports read -9.2 ps of
+setup at SS (one end) and -25.2 ps of hold at FF (352 ends) with coupling
+counted, against +11.4 ps of hold without. If your timing counts crosstalk,
+budget about 25 ps more hold and 10 ps more setup on the block's port paths
+than the port budgets give, or read the block's SPEF in your own crosstalk
+analysis. The clock nets themselves do not
+move under this model: no register clock pin of either level changes its
+arrival by more than 0.05 ps.
+
+Routing rules that the levels use:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Nets
+     - Rule
+   * - Clock root of each level
+     - The tree builder's root rule (twice the spacing)
+   * - The top's clock trunk
+     - Twice the width and spacing on M6 and M7
+   * - Long resistive nets in the ECO
+     - Twice the width and spacing, on nets of one driver and one load whose
+       2.2 RC reads over 280 ps
+   * - Every other net
+     - The technology LEF's width and spacing
+
+The partition routes its signals on M2 to M6 and the top on M2 to M7, over the
+partitions too, and M8 and M9 carry the block's supply straps. The block's
+reading counts only its own wires as neighbours. A chip net routed over the
+block on M8 or M9 lies beside the supply straps and above the top's M7 signals,
+and its coupling to them is counted nowhere. Keep chip signals off the block,
+or include the block's SPEF and the chip's wires in one crosstalk analysis.
 
 Changes in release 1.4
 ======================
