@@ -1085,6 +1085,13 @@ trial layouts' built area of about 9,330 um\ :sup:`2` at 53.4%: a core of
 um\ :sup:`2`), inside the die area goal of 17,350 to 18,360 um\ :sup:`2`. The
 built partition must lie between 53% and 56%.
 
+Release 1.5's crosstalk repair keeps 70% of each slew limit in hand, which took a
+trial on release 1.4's core to 9,875 um\ :sup:`2` (56.5%). The core is therefore the
+largest at 1.6:1 in whole sites and rows whose die keeps within the die area goal:
+1,950 sites by 624 rows, 105.30 x 168.48 um (17,741 um\ :sup:`2`), in a die of
+107.46 x 170.64 um (18,337 um\ :sup:`2`). The release's partition was built at
+55.20%.
+
 Inside the partition the four node banks stand in two columns with their
 pins facing a central column of bank bid and evaluation logic. The root SRAM
 stands near the north edge beside the key input logic. The stage slots and
@@ -1103,27 +1110,31 @@ edge are 12 um wide at most. The die follows from the partition outline:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 18 19 19
+   :widths: 12 26 15 16 16 15
 
    * - Direction
      - Sum
      - First outline
      - Release 1.3
      - Release 1.4
+     - Release 1.5
    * - Width
      - four partitions and five channels
      - 4 x 87 + 5 x 12 = 408 um
      - 4 x 110.21 + 5 x 12 = 500.86 um
      - 4 x 106.65 + 5 x 12 = 486.60 um
+     - 4 x 107.46 + 5 x 12 = 489.84 um
    * - Height
      - two partitions, the spine and four channels
      - 2 x 139 + 177 + 4 x 12 = 503 um
      - 2 x 174.96 + 177 + 4 x 12 = 574.92 um
      - 2 x 169.29 + 177 + 4 x 12 = 563.58 um
+     - 2 x 170.64 + 177 + 4 x 12 = 566.28 um
 
 The floorplan puts the partitions on the tracks' pitch and rounds each channel
-down, so release 1.4's die is 486.43 x 563.22 um (273,968 um\ :sup:`2`), inside
-the die area goal of 280,000 um\ :sup:`2`.
+down, so release 1.4's die is 486.43 x 563.22 um (273,968 um\ :sup:`2`) and
+release 1.5's 489.67 x 566.19 um (277,247 um\ :sup:`2`), inside the die area goal
+of 280,000 um\ :sup:`2`.
 
 The ring hop inside a row crosses one 12 um channel. The two turning hops
 cross the spine and two channels, about 200 um, which is within one core
