@@ -2685,10 +2685,12 @@ module takahe_lpm_tb;
         update_open_edge = later(update_open_edge, reference + 3);
       end
     end else begin
+      // The top's copy of the core reset changes on edge 4. Where that is a half or an
+      // update edge, the port's register takes it on its next edge, as on the chip.
       if (core) begin
         key_open_edge = later(key_open_edge, reference + (half_edge ? 10 : 9));
-        axi_open_edge = later(axi_open_edge, reference + (half_edge ? 8 : 9));
-        update_open_edge = later(update_open_edge, update_start + 12);
+        axi_open_edge = later(axi_open_edge, reference + (half_edge ? 10 : 9));
+        update_open_edge = later(update_open_edge, update_start + (phase == 1 ? 16 : 12));
       end
       if (half) begin
         key_open_edge = later(key_open_edge, half_start + 10);
