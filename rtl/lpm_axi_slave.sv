@@ -70,10 +70,14 @@ module lpm_axi_slave (
                       && ((write_data_held && !write_done) || write_data_taken);
 
   // Pick the next access
+  // A write waits for the response of the one before it to be taken. A read that is ordered
+  // behind a complete write waits for that write to be served, even while the write waits
+  // for its turn. A read and a write that both wait are served in turn.
   assign write_ready = write_address_held && write_data_held && !axi_bvalid;
   assign read_ready = read_address_held && !axi_rvalid;
   assign issue_write = !busy && write_ready && !(read_ready && read_first);
-  assign issue_read = !busy && read_ready && !issue_write;
+  assign issue_read = !busy && read_ready && !issue_write
+                      && (read_first || !(write_address_held && write_data_held));
 
   // Hold the address and data channels until the access is answered
   assign write_done = busy && response_valid && request_write;

@@ -27,6 +27,7 @@ module lpm_control
   input  logic                            clk,
   input  logic                            scan_en,
   input  logic                            core_reset_n,
+  input  logic                            core_reset_half_view_n,
   input  logic                            half_phase,
   output logic                            control_reset_n,
 
@@ -129,8 +130,9 @@ module lpm_control
   logic capture_clk;
 
   // Hold either side while the other is in reset
+  // The half side reads the core reset's view, which changes only between half edges.
   always_ff @(posedge half_clk) begin
-    core_reset_half_n <= core_reset_n;
+    core_reset_half_n <= core_reset_half_view_n;
   end
 
   always_ff @(posedge clk) begin
@@ -170,8 +172,9 @@ module lpm_control
   );
 
   // A half-clock request is taken once, in the first core cycle after its half edge, and its
-  // address and data stay put until it is answered. The response changes only on half edges,
-  // so the slave sees it for one half clock.
+  // address and data stay put until it is answered. The response is served in a later such
+  // cycle, so it changes on the core edge between two half edges and the slave samples it one
+  // core cycle later, on the next half edge, for one half clock.
   assign take = request_valid && half_phase;
 
   always_ff @(posedge clk) begin
@@ -185,13 +188,13 @@ module lpm_control
   end
 
   // A new table read waits for the one in progress
-  assign serve = pending && !half_phase
+  assign serve = pending && half_phase
                  && !(request_write && (request_address == ADDR_TABLE_READ_CMD) && read_busy);
 
   always_ff @(posedge clk) begin
     if (!control_reset_n) begin
       response_valid <= 1'b0;
-    end else if (!half_phase) begin
+    end else if (half_phase) begin
       response_valid <= serve;
     end
   end

@@ -20,6 +20,8 @@ module lpm_top_clocks
 
   // Resets of the top's own logic, each in its own domain
   output logic               core_reset_n,
+  output logic               core_reset_half_view_n,
+  output logic               core_reset_update_view_n,
   output logic               half_reset_n,
   output logic               update_reset_n,
 
@@ -179,5 +181,19 @@ module lpm_top_clocks
   end
 
   assign core_reset_n = top_reset_pipe[TOP_RESET_DEPTH-1];
+
+  // Views of the top's core reset for the half and update clock logic
+  // Each takes the stage before the copy, but only on core edges between that clock's rising
+  // edges, so it changes with the copy or one core edge after it, and the divided clock's
+  // logic samples it one core cycle or more after it changes. In scan mode every clock is the
+  // root clock, and the views load on every edge.
+  always_ff @(posedge clk) begin
+    if (half_count_copy || scan_mode) begin
+      core_reset_half_view_n <= top_reset_pipe[TOP_RESET_DEPTH-2];
+    end
+    if ((update_count_copy != 2'd1) || scan_mode) begin
+      core_reset_update_view_n <= top_reset_pipe[TOP_RESET_DEPTH-2];
+    end
+  end
 
 endmodule

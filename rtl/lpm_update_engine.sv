@@ -17,6 +17,7 @@ module lpm_update_engine
   input  logic                       clk,
   input  logic                       scan_en,
   input  logic                       core_reset_n,
+  input  logic                       core_reset_update_view_n,
   input  logic                       control_reset_n,
   input  logic [1:0]                 update_phase,
 
@@ -131,6 +132,7 @@ module lpm_update_engine
     .upd_data       ({upd_data[95:78], upd_data[62:0]}),
     .clk            (clk),
     .core_reset_n   (core_reset_n),
+    .core_reset_update_view_n (core_reset_update_view_n),
     .update_phase   (update_phase),
     .head_valid     (head_valid),
     .head_data      (head_data),

@@ -13,6 +13,7 @@ module lpm_update_fifo #(
   // Core clock side
   input  logic        clk,
   input  logic        core_reset_n,
+  input  logic        core_reset_update_view_n,
   input  logic [1:0]  update_phase,
   output logic        head_valid,
   output logic [WIDTH-1:0] head_data,
@@ -35,9 +36,10 @@ module lpm_update_fifo #(
   logic push;
 
   // Either reset clears both sides. The read side sees an update reset before the write pointer
-  // clears, so it never reads against a stale pointer.
+  // clears, so it never reads against a stale pointer. The write side reads the core reset's
+  // view, which changes only between update edges.
   always_ff @(posedge update_clk) begin
-    core_reset_seen_n <= core_reset_n;
+    core_reset_seen_n <= core_reset_update_view_n;
   end
 
   always_ff @(posedge clk) begin
@@ -82,12 +84,11 @@ module lpm_update_fifo #(
     end
   end
 
-  // Show the read pointer to the update side only on update edges
+  // Show the read pointer to the update side on every core edge but the update edge, so
+  // that the update side samples it one core cycle or more after it changes
   always_ff @(posedge clk) begin
-    if (!read_side_reset_n) begin
-      read_pointer_shown <= '0;
-    end else if (update_phase == 2'd1) begin
-      read_pointer_shown <= read_pointer;
+    if (update_phase != 2'd1) begin
+      read_pointer_shown <= read_side_reset_n ? read_pointer : '0;
     end
   end
 

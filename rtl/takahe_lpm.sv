@@ -140,6 +140,8 @@ module takahe_lpm
   logic half_phase;
   logic [1:0] update_phase;
   logic core_reset_n;
+  logic core_reset_half_view_n;
+  logic core_reset_update_view_n;
   logic half_reset_n;
   logic update_reset_n;
   logic control_reset_n;
@@ -218,6 +220,8 @@ module takahe_lpm
     .half_phase           (half_phase),
     .update_phase         (update_phase),
     .core_reset_n         (core_reset_n),
+    .core_reset_half_view_n (core_reset_half_view_n),
+    .core_reset_update_view_n (core_reset_update_view_n),
     .half_reset_n         (half_reset_n),
     .update_reset_n       (update_reset_n),
     .partition_core_rst_n (partition_core_rst_n),
@@ -650,6 +654,7 @@ module takahe_lpm
     .clk              (clk),
     .scan_en          (scan_en),
     .core_reset_n     (core_reset_n),
+    .core_reset_update_view_n (core_reset_update_view_n),
     .control_reset_n  (control_reset_n),
     .update_phase     (update_phase),
     .tbl_valid        (tbl_valid),
@@ -709,6 +714,7 @@ module takahe_lpm
     .clk             (clk),
     .scan_en         (scan_en),
     .core_reset_n    (core_reset_n),
+    .core_reset_half_view_n (core_reset_half_view_n),
     .half_phase      (half_phase),
     .control_reset_n (control_reset_n),
     .inject_write    (inject_write),
