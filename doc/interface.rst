@@ -413,7 +413,8 @@ A root entry has 32 bits and even parity, so the XOR of all 32 bits is 0.
      - Index of the first node (subtrie)
    * - 15
      - best_valid
-     - The best pointer is valid
+     - The best pointer is valid. Ignored for kind 1, which ends the lookup
+       as a hit at ``best_ptr``.
    * - 29:16
      - best_ptr
      - For kind 1, the result. For kind 2, the longest route of /8 or
@@ -485,7 +486,9 @@ bits in bits 38:32. Bits 37:32 are Hamming check bits. Data bit *j* takes the
 *j*-th position, counted from 0, among the positions 1 to 38 that are not a
 power of two, and check bit *i* (bit 32 + *i*) is the XOR of the data bits
 whose position has bit *i* set. Bit 38 makes the parity of all 39 bits even.
-A single wrong bit is corrected, and two wrong bits are detected.
+A single wrong bit is corrected, and two wrong bits are detected. A word with
+odd parity whose syndrome (bits 37:32 XOR the check bits recomputed from the
+data) is 39 to 63 names no bit position and is uncorrectable.
 
 Lookup
 ------
@@ -586,9 +589,17 @@ Registers
 The AXI4-Lite registers are 32 bits wide at 16-bit byte addresses, and
 address bits 1:0 are ignored. Every access gets an OKAY response, except one
 to an unmapped address, which gets SLVERR and reads 0. A write to a read-only
-register has no effect. The byte strobes are ignored. Counters are 32 bits and saturate. All counters and the
-error capture are cleared by the half reset and by ``CONTROL[8]``, and the
-core reset leaves them as they are.
+register has no effect. The byte strobes are ignored. Counters are 32 bits
+and saturate. All counters and the error capture are cleared by the half
+reset and by ``CONTROL[8]``, and the core reset leaves them as they are.
+Every result that the result table returns is counted, a result that a
+partition drops after a half reset included, and its error is counted and
+captured like any other.
+
+An access whose last channel is taken on half edge 0 and that waits for no
+other is served in the core clock that starts on core edge 4, and its
+response (``axi_bvalid`` or ``axi_rvalid``) rises on edge 6. The next access
+is served in the clock that starts on edge 10 at the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -610,12 +621,15 @@ core reset leaves them as they are.
    * - 0x08
      - ``CONTROL``
      - RW
-     - [0] root parity error on the next root write, [1] node parity error
-       on the next node write, [2] single-bit error on the next result write
-       (check bit 0 inverted), [3] double-bit error on the next result write
-       (check bits 0 and 1 inverted). Each bit clears itself when it has been
-       used, and a read returns the bits still armed. [8] clears every
-       counter and the error capture when written 1, and reads 0.
+     - [0] root parity error on the next root write (bit 31 of the entry
+       inverted), [1] node parity error on the next node write (bit 63
+       inverted), [2] single-bit error on the next result write (check bit 0
+       inverted), [3] double-bit error on the next result write (check bits
+       0 and 1 inverted). Each bit clears itself when it has been used, and a
+       read returns the bits still armed. With [2] and [3] both set, the next
+       result write takes the double-bit error and both bits clear. [8]
+       clears every counter and the error capture when written 1, and reads
+       0. Bits 31:9 and 7:4 are ignored and read 0.
    * - 0x0C
      - ``STATUS``
      - RO
@@ -646,8 +660,10 @@ core reset leaves them as they are.
    * - 0x24
      - ``ERR_CAPTURE_PTR``
      - RO
-     - [13:0] result pointer of the held error, meaningful for the ECC
-       errors (kinds 2 and 3)
+     - [13:0] result pointer of the held error as the lookup carried it,
+       meaningful for the ECC errors (kinds 2 and 3). For a pointer in the
+       replicated region the bank bits are the pointer's, not those of the
+       bank that was read.
    * - 0x28
      - ``UPDATE_REJECTED``
      - RO
@@ -667,9 +683,10 @@ core reset leaves them as they are.
    * - 0x80
      - ``TABLE_READ_CMD``
      - WO
-     - [1:0] kind (0 node, 1 root, 2 result), [4:2] stage, [6:5] bank,
-       [15:8] index (node and root), [29:16] result pointer. A write starts
-       the read. A root read reads the copy in partition ``stage``.
+     - [1:0] kind (0 node, 1 root, 2 result, 3 as 2), [4:2] stage, [6:5]
+       bank, [15:8] index (node and root), [29:16] result pointer. A write
+       starts the read. A root read reads the copy in partition ``stage``.
+       Reads 0.
    * - 0x84
      - ``TABLE_READ_STATUS``
      - RO
@@ -777,9 +794,12 @@ address or resource in the same clock, or states that the order is free.
        neither counted nor held.
    * - AXI slave
      - Read and write on one clock
-     - The slave serves one access at a time. A read that arrives with or
-       after a complete write is served after it, so the read returns the
-       written value.
+     - The slave serves one access at a time. A write is served only after
+       the response of the write before it has been taken, and a read only
+       after that of the read before it. A read that arrives with or after a
+       complete write is served after it, so the read returns the written
+       value, also while that write waits for the response before it. A read
+       and a write that both wait are served in turn.
 
 Errors
 ------
@@ -863,9 +883,8 @@ bit 30 and every counter in one core clock, the clock in which the write to
 that clock is neither counted nor held, and one reported in the clock before
 it is cleared with the rest. The first clock after the clear starts from an
 empty capture, bit 30 at 0 and every counter at 0, and errors reported from
-that clock on are counted and captured by the rules above. Reads are served
-on every other core clock, so the first read after a write to ``CONTROL[8]``
-is served two clocks after the clear at the earliest. Such a read returns 0
-from every error counter, and 0 from ``ERR_CAPTURE`` and ``ERR_CAPTURE_PTR``
-unless errors were reported in the clock between, which then show in the
-capture and bit 30 by the rules above.
+that clock on are counted and captured by the rules above. The first read
+after a write to ``CONTROL[8]`` is served six clocks after the clear at the
+earliest (section Registers). Served then, it shows in the capture and bit
+30 the errors reported in the five clocks between, and in the counters those
+of the first four.

@@ -20,8 +20,8 @@ Lookup flow
 You send a key (a 32-bit destination and a 16-bit tag) on the key port of
 your pipe. A lookup then takes these steps:
 
-1. The partition of your pipe accepts the key on the half clock and moves it
-   into the core clock domain.
+1. Partition *N*, which holds stage *N*, accepts the key of pipe *N* on the
+   half clock and moves it into the core clock domain.
 2. The partition reads its own copy of the root table with destination bits
    31:24. The root entry either ends the lookup (a result for a route of /8 or
    shorter, or a miss) or names the stage, bank and index of the first node
@@ -573,11 +573,13 @@ as follows:
 The cycle model accepts 81.9% of the bench workload at three lanes, with 1.26
 lookups per hop per clock on average, so the lanes are not what bounds it.
 The figure holds for a key mix that spreads over many /8 blocks. The bench
-route set has 339 routes in 47 subtries, and its lengths from /9 to /24
-follow the shares of the global IPv4 table. Of the bench's workload keys, 10%
-fall in /8 blocks where only the default route matches, and the others are
-drawn from a route's prefix with random host bits. Results of the default
-route sit in the replicated region, so they can be read from any bank.
+route set is the load stream ``tests/cases/bench.upd.hex``, and the workload
+keys are ``tests/cases/bench.keys.hex``. The route set has 339 routes in 47
+subtries, and its lengths from /9 to /24 follow the shares of the global
+IPv4 table. Of the workload keys, 10% fall in /8 blocks where only the
+default route matches, and the others are drawn from a route's prefix with
+random host bits. Results of the default route sit in the replicated region,
+so they can be read from any bank.
 
 Every node word is read at most once per core clock. Lookups that share a
 node word are therefore limited to one per core clock between them. When
@@ -920,8 +922,9 @@ sample 1. The table gives the count in core clocks from the reference edge.
      - ``upd_ready``
    * - ``core_rst_n``
      - 10 if *p* is even, else 9
-     - 8 if *p* is even, else 9
-     - 12 after the first update edge at or after the reference edge
+     - 10 if *p* is even, else 9
+     - 12 after the first update edge at or after the reference edge, or 16
+       if *p* is 1
    * - ``half_rst_n``
      - 10 after the first half edge at or after the reference edge
      - 6 after that half edge
@@ -949,8 +952,11 @@ input register on edge 4. The partition passes the clear to its half side
 through a register that changes only between half edges and a half-clock
 register, and the ready register and the transfer then take one half edge
 each. The top's own copy of the core reset also changes on edge 4. The
-AXI4-Lite slave takes it on a half edge and raises ready on the next, and the
-update FIFO takes it on an update edge and raises ready on the next. The half
+AXI4-Lite slave and the update FIFO read views of it that change only between
+their own clock's rising edges, on edge 4, or on edge 5 where edge 4 is a
+half edge (*p* even) for the slave or an update edge (*p* = 1) for the
+update FIFO. Each takes its view on the next edge of its clock, raises ready
+on the edge after, and takes the transfer on the edge after that. The half
 reset takes two half clocks through its synchronizer and the same three core
 clocks to the partitions, and its drain flag clears one core clock after the
 partition's half-domain clear. The update reset takes two update clocks
@@ -971,15 +977,10 @@ edge, one step per scan clock, so *p* is the ``clk_phase`` that the last
 and including the reference edge. Every scan clock edge is a half and update
 edge, so the counts are shorter than in functional mode.
 
-These figures come from RTL simulation (the reset runs and ``test=scan`` of
-the testbench). Two of them depend on how the simulator orders a register on
-a divided clock after the register that it samples. The top's copy of the
-core reset changes on edge 4, and when that edge is also a half edge (*p*
-even) or an update edge (*p* = 1), the half-clock register in the control
-block or the update-clock register in the update FIFO sees the change on that
-same edge in simulation. On the chip it sees it one port clock later, so the
-AXI4-Lite readies open on edge 10, not 8, and ``upd_ready`` on edge 16, not
-12, in those two cases.
+On these paths every core register that half- or update-clock logic samples
+changes only between that clock's rising edges (section Clocks), so RTL
+simulation and the chip give the same edges. The reset runs and
+``test=scan`` of the testbench check them.
 
 Modes and scan
 ==============
@@ -1000,9 +1001,13 @@ scan mux then selects that clock, so every register is clocked by
 ``scan_clk``. The dividers ignore the phase reference in scan mode and count
 freely. Divider flops are left out of the scan chains, so a shift does not
 disturb their phase. With ``scan_en`` low in scan mode the block works as in
-functional mode, but every clock, the half and update clocks included, is
-``scan_clk``, so each scan clock edge is also a pipe port edge. ``core_clk``
-then moves nothing.
+functional mode except the AXI4-Lite port, which must not be used in scan
+mode. Every clock, the half and update clocks included, is then
+``scan_clk``, so each scan clock edge is also a pipe port edge, and
+``core_clk`` moves nothing. The control block takes a register access only
+in every second clock, while in scan mode the slave offers it for one clock,
+so an access can be missed, and the slave then stays busy until the next
+reset.
 
 Hold every reset asserted from before a shift until after it. Shifting moves
 arbitrary values through every register, the link registers between the
