@@ -665,38 +665,45 @@ at both levels, and 100% and 99.5% of branches. The survivors:
      - Argued equivalent, as for 2 and 94 above
      - survive
 
-Open findings of the reset tests
-================================
+Findings of the reset tests
+===========================
 
 The tests of the opening edges in the Resets section of the specification
-found three points that the RTL of release 1.1 leaves open. Release 1.2
-changes only the error capture, so they stay open.
+found the three points below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 20 45 35
 
    * - Finding
      - What was seen
+     - Status
    * - AXI4-Lite in scan mode
      - The control block takes a request from the AXI4-Lite slave only in a
        core clock with ``half_phase`` set. In scan mode with ``scan_en`` low
        the half clock is ``scan_clk``, so a request lasts one scan clock and
        one issued in a clock without ``half_phase`` is never taken. The slave
        then stays busy until the next reset. A simulation of the RTL showed
-       it. This breaks the sentence of the Modes and scan section that the
-       block works as in functional mode, and the bench's scan-mode resets
-       check the opening edges without a transfer for that reason.
+       it. The requirements give ``scan_clk`` for scan shift only.
+     - A limit of scan mode, stated in the specification (section Modes and
+       scan). The bench's scan-mode resets check the opening edges without a
+       transfer.
    * - Opening edges in RTL simulation
-     - After a core reset, the top's copy of the reset changes on edge 4.
-       When that edge is also a half edge or an update edge, the RTL
-       simulation, which has no clock delays, shows the change to the
-       half-clock register of the control block or to the update-clock
-       register of the update FIFO on the same edge, where the chip shows it
-       one port clock later. The Resets section gives both figures, and the
-       bench checks the simulated ones.
+     - After a core reset the top's copy of the reset changes on edge 4, a
+       half edge for *p* even and an update edge for *p* = 1. A half- or
+       update-clock register that samples the copy itself takes the change on
+       that edge in RTL simulation, which has no clock delays, and one port
+       clock later on the chip.
+     - Fixed. The control block and the update FIFO read views of the copy
+       that change only between their clock's rising edges, as do the
+       control block's response and the FIFO's shown read pointer. RTL
+       simulation and the chip then open the AXI4-Lite readies on edge 10
+       for *p* even and ``upd_ready`` on edge 16 for *p* = 1, and
+       ``test=reset_core``, ``reset_together`` and ``reset_sweep`` check
+       these edges.
    * - Scan-mode keys
      - In a draft of the scan-mode test that streamed keys from the start of
        each reset, the first key that each pipe accepted returned no result
        within 1,000 scan clocks, in every round. The cause was not found and
        may lie in that draft of the bench, which is not kept.
+     - Open
