@@ -56,7 +56,7 @@ reason = "where one of the top's chains passes from the core clock tree to a div
 scheme = "reset"
 from = ["core_rst_n", "half_rst_n", "update_rst_n"]
 to = ["u_clocks.u_core_sync.first", "u_clocks.u_half_sync.first", "u_clocks.u_update_sync.first"]
-reason = "the three resets are asynchronous at the ports, and each is released through its own two-stage synchronizer on the core clock before it is distributed"
+reason = "the three resets are asynchronous at the ports, and each is released through its own two-stage synchronizer in its own domain before it is used or distributed: the core reset on the core clock, the half reset on the half clock and the update reset on the update clock"
 
 # Inputs that no register reads
 [[allow]]
