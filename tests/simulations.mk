@@ -3,13 +3,13 @@
 # SIM_SOURCES, BENCH_FILES and SIMULATION_DIR may name a patched copy of the RTL and bench.
 SIM_SOURCES ?= tb/sources.f
 BENCH_FILES ?= tb/lpm_bench_pkg.sv tb/takahe_lpm_tb.sv
-UNIT_TESTS := secded counter slot_release queue
+UNIT_TESTS := secded counter slot_release queue axi_order crossing
 GATE_TESTS := clock_gate clock_gate_verilator clock_gate_race
 LOOKUP_TESTS := crossbar result_table
 BENCH_RUNS := workload latency change saturate errors axi reset_core reset_half reset_update reset_together reset_sweep scan
 SIMULATION_DIR ?= $(BUILD)/simulation
 
-.PHONY: simulations phase xcheck bench $(addprefix bench/,$(BENCH_RUNS)) unit $(addprefix unit/,$(UNIT_TESTS)) $(addprefix unit/,$(GATE_TESTS)) $(addprefix unit/,$(LOOKUP_TESTS))
+.PHONY: simulations phase xcheck bench $(addprefix bench/,$(BENCH_RUNS)) unit $(addprefix unit/,$(UNIT_TESTS)) unit/crossing_busy_reset $(addprefix unit/,$(GATE_TESTS)) $(addprefix unit/,$(LOOKUP_TESTS))
 
 simulations: phase xcheck bench
 
@@ -46,6 +46,12 @@ UNIT_MODULES_queue := lpm_clock_gate lpm_queue
 UNIT_MODELS_queue := tests/models/ICGx2_ASAP7_75t_R.sv
 UNIT_MODULES_slot_release := lpm_pkg lpm_clock_gate lpm_node_ram lpm_stage_index_fifo lpm_bank_bid lpm_node_eval lpm_stage
 UNIT_MODELS_slot_release := tb/models/fakeram_256x64.sv tests/models/ICGx2_ASAP7_75t_R.sv
+UNIT_MODULES_axi_order := lpm_axi_slave
+UNIT_MODULES_crossing := lpm_pkg lpm_sync lpm_clock_divider lpm_clock_mux lpm_top_clocks lpm_clock_gate lpm_counter \
+  lpm_axi_slave lpm_control lpm_update_fifo
+UNIT_MODELS_crossing := tests/models/ICGx2_ASAP7_75t_R.sv \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
 # A test passes only on a clean exit whose last line is its pass line
 unit: $(addprefix unit/,$(UNIT_TESTS)) $(addprefix unit/,$(GATE_TESTS)) $(addprefix unit/,$(LOOKUP_TESTS))
@@ -55,6 +61,18 @@ $(addprefix unit/,$(UNIT_TESTS)): unit/%: tests/unit/top/%_tb.sv
 	@$(simulate) $(patsubst %,$(UNIT_RTL)/%.sv,$(UNIT_MODULES_$*)) $(UNIT_MODELS_$*) $< --top $*_tb --seed 1 > $(UNIT_DIR)/$*.log 2>&1; \
 	  status=$$?; result=$$(grep -E "PASS|FAIL" $(UNIT_DIR)/$*.log | tail -1); echo "unit $*: $${result:-no pass line}"; \
 	  test $$status -eq 0 && test "$$(tail -1 $(UNIT_DIR)/$*.log)" = "$$(echo $* | tr a-z A-Z) PASS" && ! grep -q "FAIL" $(UNIT_DIR)/$*.log
+
+# Crossings with core resets in mid-access as well
+# Not part of unit: a core reset whose control response is served on the core edge before a
+# half rising edge clears that response on the half edge, and the chip then answers the access
+# where the RTL does not.
+unit/crossing_busy_reset: tests/unit/top/crossing_tb.sv
+	@mkdir -p $(UNIT_DIR)
+	@echo "unit testbench crossing, core resets in mid-access"
+	@$(simulate) $(patsubst %,$(UNIT_RTL)/%.sv,$(UNIT_MODULES_crossing)) $(UNIT_MODELS_crossing) $< --top crossing_tb --seed 1 \
+	  +busy_core_reset > $(UNIT_DIR)/crossing_busy_reset.log 2>&1; \
+	  status=$$?; echo "unit crossing_busy_reset: $$(grep -E "PASS|FAIL" $(UNIT_DIR)/crossing_busy_reset.log | tail -1)"; \
+	  test $$status -eq 0 && test "$$(tail -1 $(UNIT_DIR)/crossing_busy_reset.log)" = "CROSSING PASS"
 
 # Clock gate
 # A register behind the gate takes the values from before the gated edge, in the simulator and
