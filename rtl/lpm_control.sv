@@ -191,18 +191,18 @@ module lpm_control
   assign serve = pending && half_phase
                  && !(request_write && (request_address == ADDR_TABLE_READ_CMD) && read_busy);
 
+  // Clear the response in reset only between half edges too, so that the slave never sees it
+  // change on the edge on which it samples it
   always_ff @(posedge clk) begin
-    if (!control_reset_n) begin
-      response_valid <= 1'b0;
-    end else if (half_phase) begin
-      response_valid <= serve;
+    if (half_phase) begin
+      response_valid <= control_reset_n && serve;
     end
   end
 
   // Clock the response data only when an access is served
   lpm_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (!control_reset_n || serve),
+    .enable      (half_phase && (!control_reset_n || serve)),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
