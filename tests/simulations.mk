@@ -54,7 +54,7 @@ UNIT_MODELS_crossing := tests/models/ICGx2_ASAP7_75t_R.sv \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
 # A test passes only on a clean exit whose last line is its pass line
-unit: $(addprefix unit/,$(UNIT_TESTS)) $(addprefix unit/,$(GATE_TESTS)) $(addprefix unit/,$(LOOKUP_TESTS))
+unit: $(addprefix unit/,$(UNIT_TESTS)) unit/crossing_busy_reset $(addprefix unit/,$(GATE_TESTS)) $(addprefix unit/,$(LOOKUP_TESTS))
 $(addprefix unit/,$(UNIT_TESTS)): unit/%: tests/unit/top/%_tb.sv
 	@mkdir -p $(UNIT_DIR)
 	@echo "unit testbench $*"
@@ -63,9 +63,8 @@ $(addprefix unit/,$(UNIT_TESTS)): unit/%: tests/unit/top/%_tb.sv
 	  test $$status -eq 0 && test "$$(tail -1 $(UNIT_DIR)/$*.log)" = "$$(echo $* | tr a-z A-Z) PASS" && ! grep -q "FAIL" $(UNIT_DIR)/$*.log
 
 # Crossings with core resets in mid-access as well
-# Not part of unit: a core reset whose control response is served on the core edge before a
-# half rising edge clears that response on the half edge, and the chip then answers the access
-# where the RTL does not.
+# A control response that a core reset clears on a half rising edge would be answered by the
+# chip and not by the RTL, so the run must also fail on such a clear.
 unit/crossing_busy_reset: tests/unit/top/crossing_tb.sv
 	@mkdir -p $(UNIT_DIR)
 	@echo "unit testbench crossing, core resets in mid-access"
