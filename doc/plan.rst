@@ -852,8 +852,9 @@ result tables keep their words through every reset.
        its error-injection bits and the epoch (to 0). It also clears both sides
        of every FIFO between the core domain and the half or update domain.
        Every lookup in flight is lost and returns no result, every update
-       command not yet applied is lost, and an AXI4-Lite access in progress
-       gets no response. The dividers load their phase while it is asserted.
+       command not yet applied is lost, and an AXI4-Lite access that the
+       control block has not served when the reset reaches it gets no
+       response. The dividers load their phase while it is asserted.
    * - ``half_rst_n``
      - Clears the pipe port logic of all eight partitions, the AXI4-Lite
        slave, the counters, the error capture and the error-injection bits,
