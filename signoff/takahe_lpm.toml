@@ -3,6 +3,10 @@
 include = "signoff/takahe_lpm.limits.toml"
 design = "designs/takahe_lpm.json"
 
+# The constraint audit of the functional SS session runs on one thread and did not finish in
+# the hour that the default patience of 3 gives it, so every time-out is doubled
+patience = 6
+
 # The partition's routed views; the early check before routing names its placed views instead
 [vars]
 partition_views = "build/lpm_partition/views"
