@@ -370,6 +370,37 @@ the long links and the spine's nets take the largest pushes, and spacing them
 overflowed the global routes (attempt 3t). Hold with coupling needs delay cells
 on paths whose late edges the same coupling pushes at SS (attempts 8 and 9).
 
+Release 1.6
+-----------
+
+Release 1.6 (commit 3807b24) mends the top's RTL at two faults and lays the top
+out again with release 1.5's settings; the partition is part-11 rebuilt byte for
+byte (part-12). ``make crosstalk`` within the own checks of its release run, on
+part-12 and top-18, gave these figures with coupling counted (factor 2), against
+release 1.5's:
+
+==========  =====  ======  =====  ===================  ===================  ==============
+Level       Mode   Corner  Check  Release 1.5          Release 1.6          Plain, 1.6
+==========  =====  ======  =====  ===================  ===================  ==============
+Partition   func   SS      setup  -26.44 ps            -26.44 ps            +43.91 ps
+Partition   func   FF      hold   -48.69 ps            -48.69 ps            -0.65 ps
+Top         func   SS      setup  -161.35 ps           -145.19 ps           +59.91 ps
+Top         func   FF      hold   -35.01 ps            -30.63 ps            +5.17 ps
+Top         shift  SS      setup  +142.51 ps           +85.76 ps            +89.93 ps
+Top         shift  FF      hold   -35.01 ps            -30.63 ps            +5.17 ps
+Flat        func   SS      setup  -213.46 ps           -166.02 ps           +59.91 ps
+Flat        func   FF      hold   -48.71 ps            -48.71 ps            +5.17 ps
+Flat        shift  SS      setup  +150.24 ps           +111.01 ps           +115.44 ps
+Flat        shift  FF      hold   -48.71 ps            -48.71 ps            +5.17 ps
+==========  =====  ======  =====  ===================  ===================  ==============
+
+The partition's four sessions read as in release 1.5. At the top, the spine
+holds the worst setup with coupling (-145.2 ps, 1,716 ends), then the top links
+(-117.6 ps) and the result banks (-101.4 ps); the result banks hold the worst
+hold (-30.6 ps, 130 ends) and the top's ports -20.5 ps (291 ends). The change
+from release 1.5 comes from the new layout of the top, whose RTL change is small,
+and is not a repair. The check fails, as a listed miss.
+
 Failing input
 -------------
 

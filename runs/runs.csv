@@ -28,3 +28,5 @@ part-10,a80d310,lpm_partition,finish,10.8,0.0,0.0,0,0,9369,36716,53.65,"release 
 top-16,a80d310,takahe_lpm,finish,69.6,0.0,9.9,0,0,179001,48135,65.9,"release 1.4 run: die 486.43 x 563.22 um on the release 1.4 partition; SIGNOFF PASS with 29 checks, setup +71.2 ps, hold +3.0 ps, power 187.55 mW; mutants 26 of 30 and 19 of 20",1097,15410
 part-11,e5b1e37,lpm_partition,finish,49.1,0.0,0.1,0,0,9792,42285,55.20,"release 1.5 run in a fresh clone, one make signoff: outline 107.46 x 170.64 um, repair keeps 70% of each slew limit in hand, ECO SLVT swaps of 2,990 cells read with crosstalk counted, hold repair at FF alone with input margins by class, 13 output buffers behind delay cells, one scan enable net split; FF hold of the final stage report reads 0.1 ps with both corners in one session; SIGNOFF PASS with 28 checks, setup +46.2 ps, hold +3.3 ps, power 18.13 mW; release bars SIGNOFF PASS with 29 checks; crosstalk check: setup -26.4 ps, hold -48.7 ps",446,11576
 top-17,e5b1e37,takahe_lpm,finish,72.0,0.0,5.3,0,0,181981,55316,66,"release 1.5 run: die 489.67 x 566.19 um on the release 1.5 partition, tree balanced to the partitions' mean register, hold ECO at FF alone by need, ECO SLVT swaps of 4,979 cells read with crosstalk counted, 9% track reserve; SIGNOFF PASS with 29 checks, setup +78.2 ps, hold +2.9 ps, power 190.98 mW; mutants 26 of 30 and 19 of 20; crosstalk check: setup -161.4 ps (flat -213.5 ps), hold -35.0 ps (flat -48.7 ps)",497,22517
+part-12,3807b24,lpm_partition,finish,49.1,0.0,0.1,0,0,9792,42285,55.20,"release 1.6 run in a fresh clone, one make signoff: release 1.5's partition rebuilt from unchanged RTL, DEF and GDS equal to part-11 byte for byte; SIGNOFF PASS with 27 checks (lock compared separately), setup +46.2 ps, hold +3.3 ps, power 18.12 mW at the new bench workload; crosstalk check: setup -26.4 ps, hold -48.7 ps",446,11576
+top-18,3807b24,takahe_lpm,finish,59.9,0.0,5.2,0,0,182075,56695,66,"release 1.6 run: the top's RTL mended (AXI4-Lite read ordering, crossings to the half and update clocks), laid out on part-12 with release 1.5's settings; SIGNOFF FAIL with 24 checks passed and four (clocks, sdc, constrained, exceptions) failed by the constraint audit's time-out; setup +78.7 ps, hold +2.8 ps, power 190.82 mW; mutants 26 of 30 and 19 of 20; crosstalk check: setup -145.2 ps (flat -166.0 ps), hold -30.6 ps (flat -48.7 ps)",554,23860
