@@ -11,14 +11,46 @@ ports, words and registers are specified in the Takahe-LPM interface, and the
 floorplan, clocks, resets and budgets in the Takahe-LPM specification. These
 notes add what the chip needs beyond them.
 
-Measured figures come from the release runs of ``make signoff``. Release 1.5's,
-at commit ``e5b1e37``, built the routed partition of run part-11 and the routed
-top of run top-17. Release 1.4's, at commit ``a80d310``, built the routed
+Measured figures come from the release runs of ``make signoff``. Release 1.6's,
+at commit ``3807b24``, built the routed partition of run part-12, equal to
+part-11 byte for byte, and the routed top of run top-18. Release 1.5's, at commit
+``e5b1e37``, built the routed partition of run part-11 and the routed top of run
+top-17. Release 1.4's, at commit ``a80d310``, built the routed
 partition of run part-10 and the routed top of run top-16. Release 1.3's, at commit ``0539bdd``, built part-09
 and top-15. The earlier releases' runs built part-06 and top-11 (release
 1.0 at ``e9baed8``, rebuilt byte for byte by release 1.1 at ``cf7644b`` and by
 release 1.2 at ``32011f5``, which then changed the top by its ECO, run top-14).
 Each table names its run, in a column or in the sentence before it.
+
+Changes in release 1.6
+======================
+
+Release 1.6 changes the top's RTL at two faults and lays the top out again on
+release 1.5's partition, whose layout and views are unchanged. The block's
+outline, ports and pin positions are those of release 1.5. Take the top's new
+netlists, timing views, parasitics and GDS together.
+
+- A read that arrives with or after a complete AXI4-Lite write is served after
+  that write, even while the write waits for the response of the write before
+  it. Such a read therefore waits until you take that earlier response
+  (``axi_bready``). Release 1.5 served the read first, and it returned the
+  register's contents from before the write.
+- Every core register of the top that half- or update-clock logic samples
+  changes only between that clock's rising edges. RTL and gate-level simulation
+  now agree with the chip at the AXI4-Lite and update ports. Counted through
+  the RTL, the chip's AXI4-Lite timing outside resets is release 1.5's, and
+  ``upd_ready`` follows the core side's reads three core clocks sooner.
+- After a core reset, RTL simulation opens the AXI4-Lite readies on edge 10 for
+  an even phase and ``upd_ready`` on edge 16 for phase 1, as the chip does
+  (specification, section Resets). If your own testbench expected edges 8 and
+  12, it followed release 1.5's RTL, not the chip.
+- The top holds 56,695 placed cells and 554 hold cells (release 1.5: 55,316
+  and 497), its SLVT share is 16.2% (25.3%), and the block's power at the bench
+  workload is 190.82 mW (190.98 mW). The top's own core registers have their
+  mean clock arrival at 481.0 ps at SS and 333.0 ps at FF (release 1.5: 512.9
+  and 352.9 ps), so the port budgets, which count from the means, move by up to
+  32 ps: take the means of section Insertion delay and balancing, which are
+  release 1.6's.
 
 Changes in release 1.5
 ======================
@@ -67,40 +99,39 @@ reads it with the layout tool's own coupling model (``make crosstalk``), which
 pushes a late edge and hastens an early one by each net's share of coupled
 wire, by the neighbours whose timing windows meet it and by the edge's slew.
 Nothing installed analyses glitch noise on quiet nets, so none was analysed.
-With coupling counted, release 1.5 misses setup and hold; the figures stand as
-a listed miss in the README (run record Crosstalk, section Release 1.5).
+With coupling counted, release 1.6 misses setup and hold; the figures stand as
+a listed miss in the README (run record Crosstalk, section Release 1.6).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - With coupling (functional mode)
-     - Setup at SS, release 1.4
      - Setup at SS, release 1.5
-     - Hold at FF, release 1.4
+     - Setup at SS, release 1.6
      - Hold at FF, release 1.5
+     - Hold at FF, release 1.6
    * - Partition alone
-     - -278.6 ps
      - -26.4 ps
-     - -50.9 ps
+     - -26.4 ps
+     - -48.7 ps
      - -48.7 ps
    * - Top, partition by its views
-     - -386.5 ps
      - -161.4 ps
-     - -36.5 ps
+     - -145.2 ps
      - -35.0 ps
+     - -30.6 ps
    * - Flat
-     - -416.9 ps
      - -213.5 ps
-     - -50.9 ps
+     - -166.0 ps
+     - -48.7 ps
      - -48.7 ps
 
-At the ports of the block, the paths of the top's own ports read -9.2 ps of
-setup at SS (one end) and -25.2 ps of hold at FF (352 ends) with coupling
-counted, against +11.4 ps of hold without. If your timing counts crosstalk,
-budget about 25 ps more hold and 10 ps more setup on the block's port paths
-than the port budgets give, or read the block's SPEF in your own crosstalk
-analysis. The clock nets themselves do not
+At the ports of the block, the paths of the top's own ports read +40.7 ps of
+setup at SS and -20.5 ps of hold at FF (291 ends) with coupling counted,
+against +12.8 ps of hold without. If your timing counts crosstalk, budget about
+20 ps more hold on the block's port paths than the port budgets give, or read
+the block's SPEF in your own crosstalk analysis. The clock nets themselves do not
 move under this model: no register clock pin of either level changes its
 arrival by more than 0.05 ps.
 
@@ -583,38 +614,43 @@ leaves against these means comes out of that interface's budget.
      - Clock at the registers
      - Mean at SS (ps)
      - Mean at FF (ps)
-   * - ``pipeN_*``, ``axi_*``
+   * - ``pipeN_*``
+     - ``half_clk`` of the partitions
+     - 510.2
+     - 359.9
+   * - ``axi_*``
      - ``half_clk``
-     - 548.1
-     - 374.8
+     - 489.3
+     - 337.4
    * - ``upd_*``
      - ``update_clk``
-     - 503.0
-     - 340.7
+     - 497.8
+     - 346.0
    * - ``clk_phase``, scan ports in the functional mode
      - ``core_clk``
-     - 513.8
-     - 348.8
+     - 481.0
+     - 333.0
    * - Every port in shift mode, from the ``scan_clk`` pin
      - ``scan_clk``
-     - 533.8
-     - 358.7
+     - 501.3
+     - 343.0
 
-These means were read by the layout tool on the routed top of run top-16 with
-its extracted wires and the partition's views, over the top's own registers, as
-the top's constraints count them. Over every core register of the block, the
-partitions' included, the mean is 503.5 ps at SS and 353.2 ps at FF (top-16
-with part-10, flat). The latest arrivals and the skew, against their limits,
-are given in the specification, section Status of the figures, and both
+These means were read by the clock report (``make measure``) on the routed top of
+run top-18 with the partition of run part-12. The pipe ports' figure is the mean over
+the eight partitions' half-clock registers, read flat, and the others are over the
+top's own registers with the partition's views, as the top's constraints count them.
+Over every core register of the block, the partitions' included, the mean is 479.5 ps
+at SS and 338.2 ps at FF (flat). The latest arrivals and the skew, against their
+limits, are given in the specification, section Status of the figures, and both
 insertion budgets in section Insertion delay and skew.
 
 Inside the block, the trunk brings ``core_clk`` to the eight partition clock
-pins at 318.3 to 320.5 ps at SS and 236.6 to 238.4 ps at FF (top-16). From its
-own pin a partition clocks its core registers at a mean of 208.3 ps at SS and
-125.8 ps at FF, and its half-clock registers at 229.0 and 141.1 ps (part-10).
+pins at 309.9 to 311.5 ps at SS and 231.3 to 232.5 ps at FF (top-18, flat). From its
+own pin a partition clocks its core registers at a mean of 182.9 ps at SS and
+117.3 ps at FF, and its half-clock registers at 215.1 and 139.1 ps (part-12).
 
 The timing views also give a minimum and a maximum clock tree path at the clock
-pin. On the partition's view at SS (part-10) these are 0.93 to 0.94 ps and
+pin. On the partition's view at SS (part-10) these were 0.93 to 0.94 ps and
 213 to 261 ps, against a mean register arrival of 208.3 ps, so balance against
 the means above and not against the views.
 
@@ -785,13 +821,12 @@ an SRAM is therefore an estimate, both the slack of such paths and the arcs of
 the timing views that pass through one. The power and IR drop figures above are
 estimates too, because they take the SRAM power from the specification.
 
-The block is about one and a half times the size that the requirements
-estimate. It synthesizes to 284,151 cells against about 185,000, and top-16
-with its eight copies of part-10 holds 341,863 placed cells (sign-off of both
-runs). The cause is given in the run
-record First synthesis at full size, and the README lists the size among the
-open items. The outline follows from this size (specification, section Die). Plan the chip's area from the outline above,
-not from the requirements' estimate.
+The block holds 394,975 cells as placed, 2.1 times the requirements' estimate of
+about 185,000: eight copies of part-12 with 42,285 each and top-18 with 56,695
+(sign-off of both runs). It synthesizes to 284,114 cells. The cause is given in the
+run record First synthesis at full size, and the README lists the size among the open
+items. The outline follows from this size (specification, section Die). Plan the
+chip's area from the outline above, not from the requirements' estimate.
 
 The GDS holds no metal fill, and the kit has no antenna rules, so neither metal
 density nor antennas were checked. The sign-off status of each level is given

@@ -1287,14 +1287,14 @@ same figures.
      - 40 ps less the 8 ps hold uncertainty, rounded down
    * - Skew between two partitions' clock pins
      - 20 ps
-     - The block's 100 ps less the partition's own 80 ps (3.6 ps measured)
+     - The block's 100 ps less the partition's own 80 ps (1.5 ps measured)
    * - Shortest channel wire
      - 0 ps
      - One 12 um channel, well under 1 ps at FF
    * - The top's balance tolerance
      - 15 ps
      - Largest gap between the mean of the partitions' registers and the
-       top's registers (11.0 ps early to 4.2 ps late measured)
+       top's registers (1.8 ps early to 6.6 ps late measured)
    * - X, ring inputs
      - 10 ps
      - 30 + 0 - 20
@@ -1309,11 +1309,14 @@ the partition's timing views and repairs them in the spine, so their inputs
 take what the top's own cells give on the balanced tree, less the tolerance.
 
 The clock report checks both figures at the top through the timing views and
-flat, in both modes at SS and FF. On the release 1.5 layouts (release run at
-``e5b1e37``) the eight clock pins lie within 3.6 ps at SS and 3.2 ps at FF, and
-the partitions' registers are on average 8.9 ps earlier than the top's at SS
-and 1.9 ps later at FF through the views, and 11.0 ps earlier and 3.2 ps later
-flat. The top's tree balances its registers against the partitions'
+flat, in both modes at SS and FF. On the release 1.6 layouts (release run at
+``3807b24``) the eight clock pins lie within 1.5 ps at SS and 1.2 ps at FF, and
+the partitions' registers are on average 0.3 ps later than the top's at SS
+and 4.7 ps later at FF through the views, and 1.8 ps earlier and 5.9 ps later
+flat. On the release 1.5 layouts (release run at ``e5b1e37``) the pins lay
+within 3.6 ps at SS and 3.2 ps at FF, and the partitions' registers were on
+average 8.9 ps earlier than the top's at SS and 1.9 ps later at FF through the
+views, and 11.0 ps earlier and 3.2 ps later flat. The top's tree balances its registers against the partitions'
 mean core register, which it takes from the partition's routed views as their
 latest sink less the spread that the views' session measures. On the release
 1.4 layouts (release run at ``a80d310``) the eight clock pins lay within 2.2 ps
