@@ -139,9 +139,16 @@ folder, and was not applicable. From a clone of ``3807b24`` beside them, ``signo
 The configuration now sets ``patience = 6``, which doubles every time-out (commit
 ``a75a268``). ``signoff run -j 4 signoff/takahe_lpm.toml --only
 sdc,exceptions,clocks,constrained`` with its own output folder, from a clone of that commit
-on the release build, was started at 11:33 to read the four checks again; it had not ended
-when this record was written, and its audit had then read 945 of the top's 1,039 ports (the
-timed-out audit had read them all once and 933 a second time).
+on the release build, read the four checks again from 11:33 to 12:38. All four passed; the
+top's whole sign-off has not passed in one run:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 3910 s
+   PASS  constrained  19 of 19 items passed, 3910 s
+   PASS  clocks       16 of 16 items passed, 3910 s
+   PASS  sdc          21 of 21 items passed, 3912 s
+   figures: timed_endpoints=55175 exceptions=13 excepted_endpoints=1664 max_delays_ns=0.444 multicycles=3
 
 Own checks
 ----------

@@ -13,7 +13,8 @@ read one constraint audit of the functional SS session, which runs on one thread
 started at 09:19 and had not finished when the sign-off stopped it at 10:18, at the one hour
 that the default patience of 3 gives it. The same checks were done 1,716 seconds into
 release 1.5's run, whose partition step took 21 minutes where this run's took 64. Every
-other check passed. These are the check lines of its log.
+other check passed. Run alone with ``patience = 6`` on the same build (record Release 1.6),
+the four checks passed. These are the check lines of the whole run's log.
 
 .. code-block:: text
 
