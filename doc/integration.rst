@@ -12,8 +12,9 @@ floorplan, clocks, resets and budgets in the Takahe-LPM specification. These
 notes add what the chip needs beyond them.
 
 Measured figures come from the release runs of ``make signoff``. Release 1.6's,
-at commit ``3807b24``, built the routed partition of run part-12, equal to
-part-11 byte for byte, and the routed top of run top-18. Release 1.5's, at commit
+at commit ``6cb97f0`` (the RTL of ``3807b24``), built the routed partition of
+run part-13, equal to part-11 byte for byte, and the routed top of run top-19.
+A first run at ``3807b24`` built the same layouts (part-12 and top-18). Release 1.5's, at commit
 ``e5b1e37``, built the routed partition of run part-11 and the routed top of run
 top-17. Release 1.4's, at commit ``a80d310``, built the routed
 partition of run part-10 and the routed top of run top-16. Release 1.3's, at commit ``0539bdd``, built part-09

@@ -1310,7 +1310,7 @@ take what the top's own cells give on the balanced tree, less the tolerance.
 
 The clock report checks both figures at the top through the timing views and
 flat, in both modes at SS and FF. On the release 1.6 layouts (release run at
-``3807b24``) the eight clock pins lie within 1.5 ps at SS and 1.2 ps at FF, and
+``6cb97f0``, and the same in the first run at ``3807b24``) the eight clock pins lie within 1.5 ps at SS and 1.2 ps at FF, and
 the partitions' registers are on average 0.3 ps later than the top's at SS
 and 4.7 ps later at FF through the views, and 1.8 ps earlier and 5.9 ps later
 flat. On the release 1.5 layouts (release run at ``e5b1e37``) the pins lay

@@ -373,11 +373,12 @@ on paths whose late edges the same coupling pushes at SS (attempts 8 and 9).
 Release 1.6
 -----------
 
-Release 1.6 (commit 3807b24) mends the top's RTL at two faults and lays the top
-out again with release 1.5's settings; the partition is part-11 rebuilt byte for
-byte (part-12). ``make crosstalk`` within the own checks of its release run, on
-part-12 and top-18, gave these figures with coupling counted (factor 2), against
-release 1.5's:
+Release 1.6 (RTL of commit 3807b24) mends the top's RTL at two faults and lays
+the top out again with release 1.5's settings; the partition is part-11 rebuilt
+byte for byte. ``make crosstalk`` within the own checks of its first run (part-12
+and top-18) and of its release run at commit 6cb97f0 (part-13 and top-19, the same
+layouts byte for byte) gave the same figures in all twelve sessions, with coupling
+counted (factor 2), against release 1.5's:
 
 ==========  =====  ======  =====  ===================  ===================  ==============
 Level       Mode   Corner  Check  Release 1.5          Release 1.6          Plain, 1.6

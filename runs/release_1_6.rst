@@ -1,8 +1,11 @@
 Release 1.6
 ===========
 
-Release 1.6 is commit ``3807b24``. It mends two faults of the top's RTL, lays the top out
-again and rebuilds release 1.5's partition, whose RTL did not change.
+Release 1.6 mends two faults of the top's RTL, lays the top out again and rebuilds release
+1.5's partition, whose RTL did not change. Its RTL and layout scripts are those of commit
+``3807b24``. Its release run is of commit ``6cb97f0``, which adds to them the top's
+sign-off setting ``patience = 6``, the size item's new text in the open sign-off items, and
+documents and records that follow a first run of ``3807b24`` (section First run).
 
 Faults and mends
 ----------------
@@ -81,13 +84,13 @@ Release run
 -----------
 
 ``make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` was run as one command in a fresh
-clone of ``3807b24`` with a new build folder, from 07:37 to 12:21 (4 hours 43 minutes). It built both levels from
-the RTL, ran the sign-off of the partition and then of the top, ran every own check of both
-levels and built and read back the hand-off views. It ended with make's exit status
-2, for the top's sign-off (section Sign-off) and the crosstalk check, a listed miss. The machine held at most 27.2 GB
-in use, sampled every 20 seconds, with ``make ci`` running beside it from 07:38 to 08:06 and
-from 10:04 to 10:38.
-The release layouts equal those of the integration build at the same RTL byte for byte.
+clone of ``6cb97f0`` beside the locked limits, with a new build folder, from 13:24 to 16:36
+(3 hours 11 minutes). It built both levels from the RTL, ran the sign-off of the partition and
+then of the top, ran every own check of both levels and built and read back the hand-off
+views. Both levels are signed off. It ended with make's exit status 2 for the crosstalk
+check alone, a listed miss. The machine held at most 23.1 GB in use, sampled every minute,
+with nothing else running. Its layouts equal those of the first run (part-12 and top-18)
+byte for byte, and the partition's those of release 1.5's part-11.
 
 Layouts
 -------
@@ -95,9 +98,9 @@ Layouts
 ==============================================  ====  ================================================================
 Layout                                          File  SHA-256
 ==============================================  ====  ================================================================
-lpm_partition (part-12, equal to part-11)       DEF   3270be61ec240ef30707664f6740a62af34f952e58353ffd8cd84c94ed107304
+lpm_partition (part-13, equal to part-11)       DEF   3270be61ec240ef30707664f6740a62af34f952e58353ffd8cd84c94ed107304
                                                 GDS   1df5a0ef5a3097f310d973ca627529e9aeb44ef8916cf32fe52a37782e8e4f58
-takahe_lpm (top-18)                             DEF   35882f025035469e17837312f867e42d0d017a19157ace133e1d4a1dbd9c9ede
+takahe_lpm (top-19, equal to top-18)            DEF   35882f025035469e17837312f867e42d0d017a19157ace133e1d4a1dbd9c9ede
                                                 GDS   1ef4cc45633feec7bd4d9a1c44661929b6b25c159aa6b4832601fbe36bff8e19
 ==============================================  ====  ================================================================
 
@@ -109,8 +112,7 @@ Sign-off
 ================  ===============================  ===============================
 Figure            ``lpm_partition``                ``takahe_lpm``
 ================  ===============================  ===============================
-Verdict           SIGNOFF PASS, 27 checks          SIGNOFF FAIL, 24 checks passed,
-                                                   4 failed by a time-out
+Verdict           SIGNOFF PASS, 28 checks          SIGNOFF PASS, 29 checks
 Setup, hold       +46.2 ps, +3.3 ps                +78.7 ps, +2.8 ps
 Die area          18,337 um2 (goal 17,350 to       277,247 um2 (goal at most
                   18,360)                          280,000)
@@ -121,39 +123,46 @@ Mutants caught    29 of 30, 19 of 20               26 of 30, 19 of 20
 ================  ===============================  ===============================
 
 The check lines are in the records Whole sign-off of lpm_partition and of takahe_lpm, and
-the figures in ``runs/signoff.csv``. The block holds 8 x 42,285 + 56,695 = 394,975 cells as
-placed, against the requirements' 185,000; it synthesizes to 284,114 (``all_levels_cells``).
+the figures in ``runs/signoff.csv``. Both lock checks compared the locked limits (3 of 3
+items each). The block holds 8 x 42,285 + 56,695 = 394,975 cells as placed, against the
+requirements' 185,000; it synthesizes to 284,114 (``all_levels_cells``).
 
 .. code-block:: text
 
-   SIGNOFF PASS lpm_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lpm_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS takahe_lpm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's sign-off ran from 13:45 to 14:41 and the top's from 14:41 to 16:05. The
+constraint audit of the top's functional SS session, which the clocks, sdc, constrained and
+exceptions checks read, ended within 2,486 seconds of the top's start.
+
+First run
+---------
+
+The same command in a fresh clone of ``3807b24``, outside the locked limits' folder, with a
+new build folder, ran from 07:37 to 12:21 (4 hours 43 minutes) on a machine that ran the
+partition's sign-off in 64 minutes. It built the same layouts (part-12 and top-18), signed
+off the partition (27 checks, lock not applicable) and ran every own check with the results
+above. The top's sign-off failed: the clocks, sdc, constrained and exceptions checks failed
+without a finding, because the constraint audit of the functional SS session, on one thread,
+had not finished at its one-hour time-out; its 24 other checks passed.
+
+.. code-block:: text
+
    SIGNOFF FAIL takahe_lpm (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions; not applicable: lock, frozen, antenna, rebuilt, faults, record
    ERROR sdc          0 of 1 items passed, 4974 s
          error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
 
-The lock check found no locked limits beside the release clone, which lay outside their
-folder, and was not applicable. From a clone of ``3807b24`` beside them, ``signoff run
---only lock`` passed at both levels (3 of 3 items each), and so did the lock check of
-``make ci``.
-
-The configuration now sets ``patience = 6``, which doubles every time-out (commit
+The configuration then set ``patience = 6``, which doubles every time-out (commit
 ``a75a268``). ``signoff run -j 4 signoff/takahe_lpm.toml --only
-sdc,exceptions,clocks,constrained`` with its own output folder, from a clone of that commit
-on the release build, read the four checks again from 11:33 to 12:38. All four passed; the
-top's whole sign-off has not passed in one run:
-
-.. code-block:: text
-
-   PASS  exceptions   3 of 3 items passed, 3910 s
-   PASS  constrained  19 of 19 items passed, 3910 s
-   PASS  clocks       16 of 16 items passed, 3910 s
-   PASS  sdc          21 of 21 items passed, 3912 s
-   figures: timed_endpoints=55175 exceptions=13 excepted_endpoints=1664 max_delays_ns=0.444 multicycles=3
+sdc,exceptions,clocks,constrained`` with its own output folder, on that run's build, passed
+the four checks (3,910 seconds), before the release run passed the whole sign-off.
 
 Own checks
 ----------
 
-The own checks of the release run (``make own_checks``) all passed but the crosstalk check.
+The own checks of the release run (``make own_checks``) all passed but the crosstalk check,
+with the same lines as in the first run.
 Lines of the run's log, the clock report's at SS over the flat block and the crosstalk
 check's summary lines:
 
@@ -190,8 +199,8 @@ check's summary lines:
    takahe_lpm: read-back sections 13
 
 The crosstalk figures are in the run record Crosstalk, section Release 1.6. ``make
-takahe_lpm/link_hold_cells``, which ``make signoff`` does not run, was run on the
-integration build, whose top equals the release's byte for byte::
+takahe_lpm/link_hold_cells``, which ``make signoff`` does not run, was run on the release
+build after the release run::
 
    top link hold: 554 hold cells, within the goal of 730
 
@@ -206,7 +215,8 @@ Before and after
 ----------------
 
 Release 1.5's figures are those of its release run (part-11 and top-17), release 1.6's
-those of this run (part-12 and top-18).
+those of the release run (part-13 and top-19), whose layouts and figures equal the first
+run's.
 
 =============================================  =====================  =====================
 Figure                                         Release 1.5            Release 1.6

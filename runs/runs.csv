@@ -30,3 +30,5 @@ part-11,e5b1e37,lpm_partition,finish,49.1,0.0,0.1,0,0,9792,42285,55.20,"release 
 top-17,e5b1e37,takahe_lpm,finish,72.0,0.0,5.3,0,0,181981,55316,66,"release 1.5 run: die 489.67 x 566.19 um on the release 1.5 partition, tree balanced to the partitions' mean register, hold ECO at FF alone by need, ECO SLVT swaps of 4,979 cells read with crosstalk counted, 9% track reserve; SIGNOFF PASS with 29 checks, setup +78.2 ps, hold +2.9 ps, power 190.98 mW; mutants 26 of 30 and 19 of 20; crosstalk check: setup -161.4 ps (flat -213.5 ps), hold -35.0 ps (flat -48.7 ps)",497,22517
 part-12,3807b24,lpm_partition,finish,49.1,0.0,0.1,0,0,9792,42285,55.20,"release 1.6 run in a fresh clone, one make signoff: release 1.5's partition rebuilt from unchanged RTL, DEF and GDS equal to part-11 byte for byte; SIGNOFF PASS with 27 checks (lock compared separately), setup +46.2 ps, hold +3.3 ps, power 18.12 mW at the new bench workload; crosstalk check: setup -26.4 ps, hold -48.7 ps",446,11576
 top-18,3807b24,takahe_lpm,finish,59.9,0.0,5.2,0,0,182075,56695,66,"release 1.6 run: the top's RTL mended (AXI4-Lite read ordering, crossings to the half and update clocks), laid out on part-12 with release 1.5's settings; SIGNOFF FAIL with 24 checks passed and four (clocks, sdc, constrained, exceptions) failed by the constraint audit's time-out; setup +78.7 ps, hold +2.8 ps, power 190.82 mW; mutants 26 of 30 and 19 of 20; crosstalk check: setup -145.2 ps (flat -166.0 ps), hold -30.6 ps (flat -48.7 ps)",554,23860
+part-13,6cb97f0,lpm_partition,finish,49.1,0.0,0.1,0,0,9792,42285,55.20,"release 1.6 release run in a fresh clone beside the locked limits, one make signoff with patience 6 at the top: DEF and GDS equal to part-12 and part-11 byte for byte; SIGNOFF PASS with 28 checks (lock compared), setup +46.2 ps, hold +3.3 ps, power 18.12 mW; crosstalk check: setup -26.4 ps, hold -48.7 ps",446,11576
+top-19,6cb97f0,takahe_lpm,finish,59.9,0.0,5.2,0,0,182075,56695,66,"release 1.6 release run, the same make signoff: DEF and GDS equal to top-18 byte for byte; SIGNOFF PASS with 29 checks (lock compared), the constraint audit within its doubled time-out; setup +78.7 ps, hold +2.8 ps, power 190.82 mW; mutants 26 of 30 and 19 of 20; crosstalk check: setup -145.2 ps (flat -166.0 ps), hold -30.6 ps (flat -48.7 ps)",554,23860

@@ -18,11 +18,16 @@ takahe_lpm,bench_key_to_result_cycles,42
 takahe_lpm,cell_area_um2,8082.67
 takahe_lpm,core_area_um2,274971
 takahe_lpm,die_area_um2,277247
+takahe_lpm,excepted_endpoints,1664
+takahe_lpm,exceptions,13
 takahe_lpm,hold_slack_ns,0.002842
+takahe_lpm,max_delays_ns,0.444
+takahe_lpm,multicycles,3
 takahe_lpm,period_ns,0.8889
 takahe_lpm,power_mw,190.818
 takahe_lpm,setup_slack_ns,0.078739
 takahe_lpm,synth_cells,32871
+takahe_lpm,timed_endpoints,55175
 takahe_lpm,wire_length_um,1.27956e+06
 takahe_lpm_eco,bench_accept_pct,81.9
 takahe_lpm_eco,bench_key_to_result_cycles,42
