@@ -136,6 +136,29 @@ The partition's sign-off ran from 13:45 to 14:41 and the top's from 14:41 to 16:
 constraint audit of the top's functional SS session, which the clocks, sdc, constrained and
 exceptions checks read, ended within 2,486 seconds of the top's start.
 
+Release bars
+------------
+
+``signoff run --release`` was run on each level after the release run, from a fresh clone
+of ``ea6ea2e`` (the release run's records) on the release build, each with an output folder
+of its own: the partition's (``-j 6``) from 16:43 to 17:25 beside ``make ci``, with the DRC
+deck on 40 of the die's 198 windows and the recorded figures compared (``record``), and
+the top's (``-j 6``) from 17:05 to 18:39, with the DRC deck on 559 of the die's 2,793
+windows:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2326 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS lpm_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  drc          3 of 3 items passed, 5654 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS takahe_lpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 First run
 ---------
 
@@ -204,12 +227,14 @@ build after the release run::
 
    top link hold: 554 hold cells, within the goal of 730
 
-``make ci`` passed from a fresh clone of ``3807b24`` with an empty ``HOME`` in 1,995 seconds,
-beside the release run, with the lock, design, bench, coverage and mutant checks of both
-levels (lock 3 of 3 items at each), the model tests, the unit testbenches, the partition
-through placement, its equivalence to the RTL, early sign-off of both levels and the
-floorplan and scan check. An earlier pass from a clone outside the locked limits' folder
-(1,685 seconds) compared no lock and is not counted.
+``make ci`` passed from a fresh clone of ``ea6ea2e``, the commit with the release run's
+records, with an empty ``HOME`` in 1,362 seconds, after the release run, with the lock,
+design, bench, coverage and mutant checks of both levels (lock 3 of 3 items at each), the
+model tests, the unit testbenches, the partition through placement, its equivalence to the
+RTL, early sign-off of both levels and the floorplan and scan check. It passed before from
+a fresh clone of ``3807b24`` in 1,995 seconds, beside the first run. An earlier pass from
+a clone outside the locked limits' folder (1,685 seconds) compared no lock and is not
+counted.
 
 Before and after
 ----------------
@@ -256,4 +281,5 @@ Not run or unchecked
   core clock into the top's half- or update-clock logic was found by reading the top's RTL.
 - A response that the control block served before a core reset reached it can still reach
   the master for one half clock, in RTL simulation and on the chip alike.
-- ``signoff run --release`` was not run on either level in this release.
+- In every sign-off run of this release the DRC deck ran on a drawn share of the die's
+  windows, the same in each: 40 of the partition's 198 and 559 of the top's 2,793.
